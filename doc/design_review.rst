@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation at full rate, limits, errors and mode changes, and the area,
+timing, pin and power budgets. Each fault below was shown with a failing case
+and the plan was changed as stated. The budget part of that review is not
+complete: its report ends after its fourth fault (R9 to R11 and the flop
+recount), so the budgets that it did not reach were not reviewed.
+
+A second reading of the plan added R12 to R16. Each was turned into a directed
+test or an assertion and run on the design as it stands.
+
+Faults and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Uniform scene at d = 40. Color block at column 128 looks up mono
+       column 88, in the margin, where no mono-to-color result was computed,
+       so 40 of 512 output columns always passed color through.
+     - high
+     - Both arrays match all W/8 blocks, margin blocks included, in exactly
+       one band period. Color-to-mono lanes are clock gated in margin blocks.
+     - bench run ``arith`` (textured scenes at d = 40 and d = 120, left
+       output blocks valid and equal to the model)
+   * - R2
+     - Output of band k against band k+2's writes into the same pair. At
+       line 0 and d = 127 the mono writer reaches column x - d before the
+       output has read it.
+     - high
+     - Mono line-0 words wait in a short queue, and every write to a pair
+       under output waits until the output has passed that word.
+     - schedule checker (``model/schedule.py``) for every d; bench runs
+       ``workload`` and ``arith`` (d = 127)
+   * - R3
+     - Gradient at a word boundary: g(130) needs p(131) from word 13 and
+       p(129) from word 12, an extra register stage.
+     - high
+     - Each word stores its two outer neighbours in bits 119 to 100 and is
+       written one pixel after its last own pixel.
+     - bench run ``arith`` (steps at columns 10w - 1 and 10w + 10); the
+       five-edge count in the specification, Matching schedule
+   * - R4
+     - Gradient at column W - 1 needs p(W): at W = 640 that is word 64,
+       which aliases to line + 2, at W = 136 an unwritten word.
+     - high
+     - Edge rule p(-1) = p(0), p(W) = p(W - 1), carried in the neighbour
+       fields. No read passes word ceil(W/10) - 1.
+     - bench run ``arith`` at W = 640 and W = 136 with distinct edge pixels
+   * - R5
+     - A 1,080-line frame has 135 bands. If a start of frame clears the band
+       parity, the next frame's band 0 writes the pair still being matched.
+     - high
+     - The pair toggles once per band received and is never cleared by a
+       start of frame.
+     - bench run ``sof_midband`` (back-to-back frames of 3 bands)
+   * - R6
+     - ``core_rst_n`` falls while ``s_mono_tvalid`` is high and the
+       registered TREADY still accepts a beat that the reset loses; with
+       ``reg_rst_n`` alone an AXI4-Lite write waits for BRESP forever.
+     - high
+     - Each reset pin forces its interfaces' readies and valids low without
+       a register. The reset pins have a 250 ps input budget.
+     - bench runs ``reset_core`` and ``reset_reg``
+   * - R7
+     - Stripe width 640 followed by 136: the inputs stall for about 6,200
+       cycles while the wide bands drain.
+     - medium
+     - The specification bounds the stall at 16 x W1 cycles.
+     - bench run ``width_change`` (measured stall against the bound)
+   * - R8
+     - Frame height not a multiple of 8 leaves a partial band with no
+       stated outcome.
+     - medium
+     - A start of frame in mid-band drops the partial band and sets a
+       status bit; a partial band at the end of input waits for the next
+       start of frame or reset.
+     - bench run ``sof_midband`` (status checked)
+   * - R9
+     - SRAM input hold at FF: the model needs 50 ps plus 8 ps uncertainty,
+       the bank registers give about 25 ps on the same tree.
+     - medium
+     - SRAM clock pins taken about 50 ps ahead of the bank registers.
+     - first routed run (hold at FF on SRAM pins, hold buffer count)
+   * - R10
+     - Flop recount at 128 disparities gives about 15,600, so the cell count
+       is likely above 50,000.
+     - medium
+     - Size set at the first synthesis from the measured count.
+     - first synthesis run record (cells per unit)
+   * - R11
+     - ``core_clk`` entering on the west edge puts the east output registers
+       and the ``reg_clk`` tree far apart in insertion delay.
+     - medium
+     - Both clocks enter at the middle of the north edge and share one
+       latency target.
+     - clock-tree run record (insertion per clock, hold between the clocks
+       at FF)
+   * - R12
+     - Color is 100 pixels ahead of mono when both are cut and restarted
+       with TUSER. Color keeps band 10, mono drops it, and every later band
+       is matched against the wrong partner until reset.
+     - high
+     - Every band carries a tag (frame, band number). Only bands with equal
+       tags are matched; a band whose partner was dropped is discarded with
+       the UNPAIRED status bit.
+     - bench run ``sof_midband`` (cameras cut at different points)
+   * - R13
+     - ``core_rst_n`` low for one cycle: with the pin registered, the ready
+       flop still holds 1 in the cycle after the pin rises, and a beat is
+       accepted by logic that is still in reset.
+     - high
+     - Readies and valids are gated by the pin and by the registered reset.
+     - bench run ``reset_core`` (TREADY low in reset and in the cycle
+       after)
+   * - R14
+     - A register write lands between the two cameras' starts of frame, so
+       each camera could capture a different width for one frame.
+     - high
+     - One configuration is captured per frame, at the first start of
+       frame; the other camera uses that copy.
+     - bench run ``regs_midframe``
+   * - R15
+     - After ``core_rst_n`` in mid-line, the first pixel accepted could be
+       taken as column 0 of line 0.
+     - medium
+     - Each input discards pixels until its next TUSER; the output resumes
+       with a start of frame.
+     - bench run ``reset_core``
+   * - R16
+     - Row consumption starting one cycle after the first word lands reads
+       words that have not landed (pass 7 of a 15-word row needs word 14).
+     - high
+     - Consumption starts eight cycles after the first word lands; the
+       output latency and the mono queue follow from that schedule.
+     - schedule checker (consumption delay; it fails with a delay of 1)

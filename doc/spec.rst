@@ -1,0 +1,269 @@
+Ieper-DPE specification
+=======================
+
+Ieper-DPE is the stereo luma-transfer engine of a dual-camera ISP. It takes
+rectified luma from the mono and the color camera in vertical stripes, finds
+one disparity per 8x8 block in both directions, checks each match both ways,
+and replaces color luma with gain-corrected mono luma wherever the match holds.
+It is one flat hard macro, ``ieper_dpe``, in ASAP7 at 1.2 GHz, with eight
+256x128 SRAMs.
+
+This document is the specification that the reference model, the RTL and the
+testbench are written from. The ports, registers and handshake rules are in
+the interface specification (``interface.rst``).
+
+Stripe geometry
+---------------
+
+A stripe is ``W`` columns wide, where ``W`` is the register ``STRIPE_WIDTH``:
+a multiple of 8 from 136 to 640. Columns 0 to 127 are the search margin and
+columns 128 to W-1 are the output columns, so every line gives W-128 output
+pixels. A band is 8 lines, and a block is 8 lines by 8 columns. Block ``b``
+covers columns 8b to 8b+7, so a band holds ``NB = W/8`` blocks, of which
+blocks 0 to 15 are margin blocks.
+
+The color camera is the left one, so a color pixel at column x is matched with
+mono at column x - d. The disparity ``d`` runs from 0 to ``D - 1``, where ``D``
+is the RTL parameter ``DISPARITY_RANGE`` (96, 112 or 128). The lanes of an
+array are ``LANES = D/8``.
+
+Pixels outside the stripe take the value of the edge pixel:
+p(c) = p(0) for c < 0 and p(c) = p(W-1) for c > W-1.
+
+Arithmetic
+----------
+
+All values below are integers. ``>>>`` is an arithmetic shift (rounding toward
+minus infinity).
+
+Gradient of line r at column c, for each camera:
+
+    g(r, c) = sat8((p(r, c+1) - p(r, c-1)) >>> 2)
+
+where sat8 limits to -128..127. Gradients are formed for columns 0 to W-1 with
+the edge rule above.
+
+Color-to-mono cost of color block b at disparity d (``gc`` color, ``gm`` mono):
+
+    Ccm(b, d) = sum over r = 0..7, i = 0..7 of |gc(r, 8b+i) - gm(r, 8b+i-d)|
+
+Mono-to-color cost of mono block m at disparity d:
+
+    Cmc(m, d) = sum over r = 0..7, i = 0..7 of |gm(r, 8m+i) - gc(r, 8m+i+d)|
+
+A mono-to-color candidate is excluded when 8m+7+d > W-1, because it reaches
+past the stripe. An excluded candidate never wins. Candidate d = 0 is never
+excluded.
+
+Each array keeps the lowest cost over its candidates, and a tie keeps the
+lower disparity:
+
+- ``dcm(b)`` is the d with the lowest Ccm(b, d), for every output block
+  (b >= 16). For b >= 16 no candidate reaches past column 0, so none is
+  excluded. Color-to-mono results of margin blocks are not used.
+- ``dmc(m)`` is the d with the lowest Cmc(m, d) over the candidates that are
+  not excluded, for every block of the band, margin blocks included.
+- The texture of color block b is T(b) = sum of |gc(r, 8b+i)| over the block.
+
+Costs fit in 14 bits (64 x 255 = 16,320) and so does the texture (64 x 128).
+
+Cross-check. Output block b (b >= 16) is valid when both hold:
+
+- Ccm(b, dcm(b)) x 16 <= T(b) x THRESHOLD, and
+- |dmc(m) - dcm(b)| <= 1, where m = floor((8b - dcm(b)) / 8), the mono
+  block that holds column 8b - dcm(b).
+
+A block with zero texture is valid only when its best cost is zero.
+
+Luma transfer. For output pixel (r, x) of block b = floor(x/8):
+
+- valid block: Y = clip10(((pm(r, x - dcm(b)) x GAIN + 512) >> 10) + OFFSET),
+  with the occlusion flag 0;
+- otherwise: Y = pc(r, x), the color pixel, with the occlusion flag 1.
+
+GAIN is unsigned 12 bits and OFFSET signed 10 bits. clip10 limits to 0..1023.
+The output word is TDATA[9:0] = Y, TDATA[10] = occlusion flag, TDATA[15:11] = 0.
+
+Frames, bands and output order
+------------------------------
+
+Each camera's stream is taken apart into frames, lines and bands by counting:
+
+- After reset, each input accepts and discards pixels until its first pixel
+  with TUSER high.
+- A pixel with TUSER high is column 0 of line 0 of a new frame.
+- A line is exactly W pixels of the frame's width. TLAST is checked only: a
+  TLAST on another column than W-1, or a missing TLAST on column W-1, sets the
+  camera's line-error status bit, and the pixel counts as usual.
+- Every 8 complete lines form a band. Bands are numbered from 0 within a
+  frame.
+- A start of frame that arrives while a band is partly received drops that
+  partial band and sets the camera's start-of-frame-drop status bit. A
+  partial band at the end of the input is held until the next start of frame
+  or reset, which drops it.
+
+A band is identified by its tag, the pair (frame, band number), where frames
+are counted by start of frame on each input from reset. A band is matched and
+output only when both cameras have received it complete. A band that only one
+camera completed is discarded, and the unpaired-band status bit is set. The
+output is therefore, in order, every band whose tag both cameras completed.
+
+The output carries W-128 pixels per line, columns 128 to W-1 in order, lines 0
+to 7 of each band, bands in order. TLAST is high on column W-1 of every line.
+TUSER is high on the first pixel of the first band of each frame that is
+output.
+
+Configuration
+-------------
+
+The registers STRIPE_WIDTH, THRESHOLD, GAIN and OFFSET are captured once for
+each frame, at the first of the two starts of frame of that frame. The camera
+whose start of frame comes second uses the same captured copy for the same
+frame. The copy travels with each band of the frame through matching and
+output, so a register write never changes a band that is already in flight.
+
+A camera can be at most one frame ahead of the other. A start of frame that
+would put it two frames ahead waits, with TREADY low, until the other camera's
+start of frame arrives.
+
+Reset of one domain
+-------------------
+
+Both resets are synchronous and active low. Each reset pin is registered once
+next to its pin, and the registered copy resets the logic. The readies and
+valids of the reset's own interfaces are forced low, without a register, by
+the pin and by the registered copy, so that no port accepts or presents a
+transfer while any logic behind it is in reset.
+
+``core_rst_n`` alone:
+
+- clears every band, the pipeline, the status bits and the frame counters;
+- holds ``s_mono_tready``, ``s_color_tready`` and ``m_luma_tvalid`` low while
+  the pin is low and in the cycle after;
+- leaves the registers unchanged;
+- after it, each input discards pixels until its next TUSER, and the output
+  resumes with the first band of that frame, with TUSER. A line that was being
+  sent when the reset came is not completed.
+
+``reg_rst_n`` alone:
+
+- restores the register defaults and clears the status bits;
+- holds the AXI4-Lite ready and valid outputs low while the pin is low and in
+  the cycle after; a transaction that was started before is lost;
+- leaves the frames in flight unchanged, since they keep their captured
+  configuration.
+
+Stalls
+------
+
+With both inputs offered one pixel per cycle, with their starts of frame
+within the skew tolerance below, and with TREADY high on the output, the
+inputs never stall.
+
+An input stalls (TREADY low) only:
+
+- while the bank pair it would write still holds a band whose matching or
+  output has not passed the words to be written, for example when the output
+  is held off;
+- when the other camera lags by more than the skew tolerance;
+- at a start of frame that would put it two frames ahead;
+- after a change to a narrower stripe width, until the last wide band has
+  been output. The total stall on each input after a width change from W1 is
+  at most 16 x W1 cycles.
+
+Bank words and addresses
+------------------------
+
+Each camera has four ``fakeram_256x128`` banks. The bank index is {band pair,
+line parity}. Bands of a camera alternate between pair A and pair B; the pair
+toggles once for every band received complete and is never reset by a start
+of frame. Pair A is first after ``core_rst_n``.
+
+Word ``w`` of a line holds:
+
+=========  ==========================================
+bits       content
+=========  ==========================================
+99:0       p(10w+i) in bits 10i+9 to 10i, i = 0..9
+109:100    p(10w-1)
+119:110    p(10w+10)
+127:120    zero
+=========  ==========================================
+
+with the edge rule for columns outside the stripe. So every word forms its
+ten gradients without the next word. A line has ``NW = ceil(W/10)`` words,
+and the address of word w of line l of a band is {l[2:1], w[5:0]}: four lines
+of 64 words fill the 256 words. No read address passes word NW-1.
+
+The writer writes word w when pixel 10w+10 arrives, and the last word of a
+line when its last pixel arrives.
+
+Matching engine interface
+-------------------------
+
+The matching engine (``dpe_matcher``: schedule, two gradient readers and two
+SAD arrays) is started by the sequencer once for each band, and reads both
+cameras' banks through ``dpe_bank_ctrl``.
+
+Each camera has two matching read channels, even and odd, for the even and
+odd lines of the band pair being matched. A request is presented in cycle t
+(enable and 8-bit address); the bank control registers it in the bank address
+register at edge t+1, the SRAM is accessed at edge t+2, and the word is in the
+channel's read-data register, on the channel's read data, during cycle t+3.
+Matching reads have priority; the bank pair being matched is never written or
+read for output.
+
+Each band is matched in NB x 64 cycles. Both arrays report one result per
+block of the band, in block order: color-to-mono gives dcm(b), the best cost
+and the texture; mono-to-color gives dmc(m). Results of color-to-mono margin
+blocks are not defined.
+
+Matching schedule
+-----------------
+
+A lane evaluates one disparity for one block row per cycle. A pass covers
+LANES consecutive disparities, so a block takes 8 rows of 8 passes, 64
+cycles, whatever the range. Rows are the outer loop and passes the inner loop.
+
+Block b, row r is read from the bank of line parity r mod 2 as one stream of
+14 or 15 words in 15 cycles, and lands in row buffer r mod 2 of its camera:
+
+- mono, for the color-to-mono window: the words that hold columns
+  max(0, 8b-D+1) to 8b+7, from the highest word down, because the
+  color-to-mono passes move left;
+- color, for the mono-to-color window: the words that hold columns 8b to
+  min(W-1, 8b+D+6), from the lowest word up.
+
+Consumption of a row starts eight cycles after its first word lands, so pass
+7 of a 15-word row still finds its last word loaded. The next row of the same
+buffer lands 16 cycles after the first, when consumption has ended, so two
+row buffers per camera suffice.
+
+The bank address register to lane input register path counts five clock
+edges: the SRAM access, the read-data register, the row buffer (gradients
+formed on its input), the window register and the lane input register.
+
+Clocking and test
+-----------------
+
+``core_clk`` runs every unit except the register file, which runs on
+``reg_clk``. The two clocks are phase aligned, so every path between them is
+timed as a synchronous path, with the difference of their insertion delays as
+skew. Both enter at the middle of the north edge and both trees are built to
+one latency target.
+
+Clock gates (``dpe_clock_gate``, the kit's integrated clock gate) sit in front
+of each lane group, the row buffers and the accumulator rings, enabled by the
+matching schedule, with ``scan_en`` as their test enable. The color-to-mono
+lanes are gated off during the 16 margin blocks of every band.
+
+The SRAM clock pins are taken about 50 ps ahead of the bank registers, because
+the SRAM model needs 50 ps of hold on every input and the bank registers give
+about 25 ps at FF on a common tree. The SRAM-to-read-data stage has the slack
+to absorb the early clock.
+
+The design is full scan with synchronous resets and clock gating. Flops are
+the kit's SDFH scan flops, which have only an inverting output, so chains
+invert. There are 16 chains: 15 on ``core_clk`` balanced by length and one
+holding the ``reg_clk`` flops. No chain mixes the clocks, so no lockup latch
+is needed. Scan shift runs at 100 MHz.
