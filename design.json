@@ -43,7 +43,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/dpe_model.py",
+  "model": "model/dpe.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
