@@ -1,0 +1,24 @@
+// Behavioral model of the 256x128 SRAM macro for simulation.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input       [7:0]   addr_in,
+  input               we_in,
+  input       [127:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // read before write: rd_out returns the old word on every enabled access
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
