@@ -117,7 +117,8 @@ Configuration
 -------------
 
 The registers STRIPE_WIDTH, THRESHOLD, GAIN and OFFSET are captured once for
-each frame, at the first of the two starts of frame of that frame. The camera
+each frame, at the edge where the first of the two TUSER beats of that frame
+is accepted. The camera
 whose start of frame comes second uses the same captured copy for the same
 frame. The copy travels with each band of the frame through matching and
 output, so a register write never changes a band that is already in flight.
@@ -157,8 +158,9 @@ Stalls
 ------
 
 With both inputs offered one pixel per cycle, with their starts of frame
-within the skew tolerance below, and with TREADY high on the output, the
-inputs never stall.
+within 48 cycles of each other, and with TREADY high on the output, the
+inputs never stall. This skew tolerance has a margin: 64 cycles in either
+direction still run without a stall cycle, and 72 give one or two.
 
 An input stalls (TREADY low) only:
 
@@ -166,7 +168,8 @@ An input stalls (TREADY low) only:
   output has not passed the words to be written, for example when the output
   is held off;
 - when the other camera lags by more than the skew tolerance;
-- at a start of frame that would put it two frames ahead;
+- at a start of frame that would put it two frames ahead (the TUSER beat
+  itself is accepted and held, and TREADY is low from the next beat);
 - after a change to a narrower stripe width, until the last wide band has
   been output. The total stall on each input after a width change from W1 is
   at most 16 x W1 cycles.
@@ -234,10 +237,12 @@ Block b, row r is read from the bank of line parity r mod 2 as one stream of
 - color, for the mono-to-color window: the words that hold columns 8b to
   min(W-1, 8b+D+6), from the lowest word up.
 
-Consumption of a row starts eight cycles after its first word lands, so pass
-7 of a 15-word row still finds its last word loaded. The next row of the same
-buffer lands 16 cycles after the first, when consumption has ended, so two
-row buffers per camera suffice.
+A row stream has at most ``S = floor((D + 15)/10) + 1`` words (12 at
+D = 96, 15 at D = 128). Consumption of a row starts S - 7 cycles after its
+first word lands (5 at D = 96), so pass 7 of the longest stream reads its
+last word in the cycle after it lands, and every earlier pass finds its
+gradients loaded. The next row of the same buffer lands 16 cycles after the
+first, when consumption has ended, so two row buffers per camera suffice.
 
 The bank address register to lane input register path counts five clock
 edges: the SRAM access, the read-data register, the row buffer (gradients
@@ -267,3 +272,44 @@ the kit's SDFH scan flops, which have only an inverting output, so chains
 invert. There are 16 chains: 15 on ``core_clk`` balanced by length and one
 holding the ``reg_clk`` flops. No chain mixes the clocks, so no lockup latch
 is needed. Scan shift runs at 100 MHz.
+
+Band timeline
+-------------
+
+Band k fills during period T(k) of 8W cycles, is matched during T(k+1), and
+is sent out from early in T(k+2), while band k+2 writes into the same pair.
+The latencies below are in core cycles.
+
+==============================================  ============================
+step                                            latency
+==============================================  ============================
+pixel 10w+10 accepted to SRAM write of word w   5 edges (queue empty)
+last pixel of a band to start of matching       5
+start of matching to request of block b row r   2 + 64b + 8r
+request to word in the read-data register       3
+first word landed to pass 0 of the row          S - 7 (5 at D = 96)
+start of matching to result of block b          82 + 64b (D = 96)
+last result to output start                     12
+output start to first output beat               9
+==============================================  ============================
+
+Write queues. Each writer passes its words through a short queue, and a word
+leaves the queue only when its bank slot may be written: the pair is free, or
+it is held for output and the output has passed that word. The output of
+band k starts its fetch 34 cycles after band k+2's first pixel arrives, and
+it needs mono words down to D-1 columns left of the block being sent. Mono
+word 0 of line 0 is queued at +12 and is free at +43, so words 0 to 3 wait
+together, and from then on the input and the output fetch both advance one
+column per cycle and the queue holds at most three words. Every 10 cycles of
+mono lead add one word, so the mono queue has 7 entries, which cover 64
+cycles. Color words 0 to 2 arrive while the pair may still be matched, which
+is never written, so the color queue has 6 entries. Color words below column
+128 are never read by the output, so up to 12 of them may enter a held pair
+before its output starts.
+
+Overwrite safety. A word of a pair under output is written only when the
+output has passed it, so no word is overwritten before its last read, for any
+disparity. The schedule checker (``model/schedule.py``) asserts this, the
+bank slots and the five-edge path cycle by cycle for every disparity, and
+fails on the unsafe schedule that starts consumption one cycle after the
+first word lands.

@@ -93,10 +93,10 @@ def scene(noise, width, band_regions, detail=40, quiet=(), scale=1024, bias=0, j
 def workload(noise):
     config = dpe.FrameConfig(width=640, threshold=16, gain=1100, offset=-20)
     regions = [
-        [(0, 20), (150, 127), (300, 0), (380, 64), (500, 95)],
-        [(0, 24), (160, 120), (310, 5), (390, 70), (520, 100)],
-        [(0, 30), (120, -1), (200, 110), (340, 12), (460, 80)],
-        [(0, 8), (140, 127), (280, 50), (420, -1), (480, 90)],
+        [(0, 20), (150, 95), (300, 0), (380, 64), (500, 80)],
+        [(0, 24), (160, 90), (310, 5), (390, 70), (520, 88)],
+        [(0, 30), (120, -1), (200, 85), (340, 12), (460, 60)],
+        [(0, 8), (140, 95), (280, 50), (420, -1), (480, 75)],
     ]
     color, mono, disparity = scene(noise, 640, regions, quiet=[(600, 680, 2)], scale=953, bias=19, jitter=4)
     segment = Segment()
@@ -107,8 +107,8 @@ def workload(noise):
 def reset_core(noise):
     segments = []
     for config, regions in (
-        (dpe.FrameConfig(width=256, threshold=16, gain=1024, offset=0), [[(0, 10), (100, 60)], [(0, 24), (100, 96)], [(0, 28), (60, -1), (100, 90)]]),
-        (dpe.FrameConfig(width=256, threshold=24, gain=1060, offset=8), [[(0, 60), (120, 5)], [(0, 64), (130, 0)], [(0, 70), (110, 127)]]),
+        (dpe.FrameConfig(width=256, threshold=16, gain=1024, offset=0), [[(0, 10), (100, 60)], [(0, 24), (100, 88)], [(0, 28), (60, -1), (100, 90)]]),
+        (dpe.FrameConfig(width=256, threshold=24, gain=1060, offset=8), [[(0, 60), (120, 5)], [(0, 64), (130, 0)], [(0, 70), (110, 95)]]),
     ):
         color, mono, disparity = scene(noise, 256, regions, quiet=[(232, 256, 2)])
         segment = Segment()
@@ -141,10 +141,10 @@ def backpressure(noise):
 def skew(noise):
     config = dpe.FrameConfig(width=320, threshold=16, gain=1024, offset=0)
     regions = [
-        [(0, 10), (100, 110), (200, 35)],
-        [(0, 12), (110, 105), (210, -1), (250, 40)],
-        [(0, 15), (90, 127), (220, 30)],
-        [(0, 18), (120, 100), (230, 0)],
+        [(0, 10), (100, 90), (200, 35)],
+        [(0, 12), (110, 85), (210, -1), (250, 40)],
+        [(0, 15), (90, 95), (220, 30)],
+        [(0, 18), (120, 80), (230, 0)],
     ]
     color, mono, disparity = scene(noise, 320, regions, quiet=[(330, 370, 2)])
     segment = Segment()
@@ -169,7 +169,7 @@ def width_change(noise):
     color, mono, disparity = scene(noise, 640, [[(0, 40), (200, 90), (400, -1), (450, 15)], [(0, 44), (210, 85), (430, 10)]], quiet=[(560, 600, 2)], scale=953, bias=19)
     segment.add(Frame(wide, mono, color, disparity))
     narrow = dpe.FrameConfig(width=136, threshold=20, gain=1100, offset=-20)
-    color, mono, disparity = scene(noise, 136, [[(0, 60)], [(0, 3)], [(0, 126)]], scale=953, bias=19)
+    color, mono, disparity = scene(noise, 136, [[(0, 60)], [(0, 3)], [(0, 94)]], scale=953, bias=19)
     segment.add(Frame(narrow, mono, color, disparity))
     return Case("width_change", [segment], status=[0], valid=(0.3, 0.95))
 
@@ -211,7 +211,7 @@ def sof_midband(noise):
 
     # back-to-back frames of three bands
     segment.add(frame(3, 80))
-    segment.add(frame(4, 100))
+    segment.add(frame(4, 88))
     status = dpe.MONO_SOF_DROP | dpe.COLOR_SOF_DROP | dpe.UNPAIRED
     return Case("sof_midband", [segment], status=[status], valid=(0.4, 0.9))
 
@@ -228,28 +228,29 @@ def arith(noise):
     segment.add(Frame(config, mono, color, disparity))
     checks.append(("W=136 d=40 block 16 valid at 40", lambda bands: left_valid(bands[0], 40, 1)))
 
-    # d = 127 at W = 136
-    disparity = region_map(8, 136, [(0, 127)])
-    world = edged(texture(noise, 8, 136 + 128, 40), 136, 127, 127, (2, 1022, 1023, 1))
+    # largest disparity at W = 136
+    largest = dpe.DEFAULT_RANGE - 1
+    disparity = region_map(8, 136, [(0, largest)])
+    world = edged(texture(noise, 8, 136 + 128, 40), 136, largest, largest, (2, 1022, 1023, 1))
     color, mono = stereo_pair(noise, world, disparity)
     segment.add(Frame(config, mono, color, disparity))
-    checks.append(("W=136 d=127 block 16 valid at 127", lambda bands: left_valid(bands[1], 127, 1)))
+    checks.append((f"W=136 d={largest} block 16 valid at {largest}", lambda bands: left_valid(bands[1], largest, 1)))
 
-    # d = 120 at W = 640 with word-edge spikes, gain and offset
+    # d = 90 at W = 640 with word-edge spikes, gain and offset
     config = dpe.FrameConfig(width=640, threshold=16, gain=1100, offset=-20)
-    disparity = region_map(8, 640, [(0, 120), (400, 30)])
-    world = edged(word_spikes(texture(noise, 8, 640 + 128, 30)), 640, 120, 30, (1023, 5, 0, 1023))
+    disparity = region_map(8, 640, [(0, 90), (400, 30)])
+    world = edged(word_spikes(texture(noise, 8, 640 + 128, 30)), 640, 90, 30, (1023, 5, 0, 1023))
     color, mono = stereo_pair(noise, world, disparity, scale=953, bias=19)
     segment.add(Frame(config, mono, color, disparity))
-    checks.append(("W=640 d=120 blocks 16 to 19 valid at 120", lambda bands: left_valid(bands[2], 120, 4)))
+    checks.append(("W=640 d=90 blocks 16 to 19 valid at 90", lambda bands: left_valid(bands[2], 90, 4)))
 
-    # d = 127 at W = 640, clipped at both ends
+    # largest disparity at W = 640, clipped at both ends
     config = dpe.FrameConfig(width=640, threshold=16, gain=4095, offset=-512)
-    disparity = region_map(8, 640, [(0, 127)])
-    world = edged(texture(noise, 8, 640 + 128, 60, low=0, high=1023), 640, 127, 127, (9, 1001, 1000, 7))
+    disparity = region_map(8, 640, [(0, largest)])
+    world = edged(texture(noise, 8, 640 + 128, 60, low=0, high=1023), 640, largest, largest, (9, 1001, 1000, 7))
     color, mono = stereo_pair(noise, world, disparity)
     segment.add(Frame(config, mono, color, disparity))
-    checks.append(("W=640 d=127 blocks 16 to 19 valid at 127", lambda bands: left_valid(bands[3], 127, 4)))
+    checks.append((f"W=640 d={largest} blocks 16 to 19 valid at {largest}", lambda bands: left_valid(bands[3], largest, 4)))
     checks.append(("transfer clipped at 0 and at 1023", lambda bands: clipped_both(bands[3], segment.frames[3])))
 
     # ties, flat blocks and right-edge exclusion at W = 640
@@ -336,6 +337,9 @@ def summarise(case, results):
             problems.append(f"s{index} status 0x{result.status:02x}, intended 0x{case.status[index]:02x}")
         if result.pending:
             problems.append(f"s{index} ends with bands still waiting for a camera: {result.pending}")
+        for number, frame in enumerate(segment.frames):
+            if frame.disparity is not None and frame.disparity.max() >= dpe.DEFAULT_RANGE:
+                problems.append(f"s{index} frame {number} has scene disparity {frame.disparity.max()}, out of reach at D={dpe.DEFAULT_RANGE}")
         segment_blocks = 0
         segment_valid = 0
         for band in result.bands:

@@ -26,11 +26,11 @@ PATH_EDGES = len(PIPELINE)
 class Timing:
     latency: int = 40         # end of a band's matching slots to its first output beat
     queue: int = 8            # mono line-0 write queue, in words
-    consume: int = 8          # first word landing to the first pass of a row
+    consume: int = 5          # first word landing to the first pass of a row (stream_words(D) - 7)
     match_start: int = 1      # last write of a band to its first matching read
     fetch_ahead: int = 8      # first output read of a block, before its first beat
     bands: int = 4
-    disparity_range: int = 128
+    disparity_range: int = 96
 
 
 class Violation(Exception):
@@ -84,6 +84,7 @@ class BandRun:
         self.matching_reads = 0
         self.output_reads_done = 0
         self.shortest_path = None
+        self.longest_stream = 0
         self.tightest_row_buffer = None
         self.handover = None
 
@@ -207,6 +208,7 @@ class BandRun:
             for block in range(self.blocks):
                 streams = self.streams(block)
                 for camera, words in streams.items():
+                    self.longest_stream = max(self.longest_stream, len(words))
                     if len(words) > STREAM_CYCLES:
                         self.violations.add("read stream longer than 15 cycles", f"W={self.width} block {block} {camera}: {len(words)} words")
                 for row in range(BAND_LINES):
@@ -300,6 +302,11 @@ def smallest_queue(width, timing, limit):
     return None
 
 
+def stream_words(disparity_range):
+    """The longest row stream: D + 7 columns starting anywhere in a word."""
+    return (disparity_range + 15) // 10 + 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cycle-level check of the matching schedule and the band timeline.")
     parser.add_argument("--widths", type=int, nargs="+", default=list(WIDTHS))
@@ -307,11 +314,12 @@ def main():
     parser.add_argument("--queue", type=int, default=Timing.queue, help="mono line-0 write queue depth in words")
     parser.add_argument("--match-start", type=int, default=Timing.match_start, help="cycles from a band's last write to its first matching read")
     parser.add_argument("--bands", type=int, default=Timing.bands)
-    parser.add_argument("--unsafe", action="store_true", help="start consumption 1 cycle after the first word lands instead of 8")
+    parser.add_argument("--range", type=int, choices=(96, 112, 128), default=Timing.disparity_range, help="DISPARITY_RANGE")
+    parser.add_argument("--unsafe", action="store_true", help="start consumption 1 cycle after the first word lands instead of the longest stream less 7")
     args = parser.parse_args()
 
-    timing = Timing(latency=args.latency, queue=args.queue, match_start=args.match_start, bands=args.bands,
-                    consume=1 if args.unsafe else Timing.consume)
+    timing = Timing(latency=args.latency, queue=args.queue, match_start=args.match_start, bands=args.bands, disparity_range=args.range,
+                    consume=1 if args.unsafe else stream_words(args.range) - 7)
     print(f"schedule: D={timing.disparity_range}, {timing.bands} bands, matching start {timing.match_start}, output latency {timing.latency}, "
           f"mono line-0 queue {timing.queue} words, consumption {timing.consume} cycles after the first word lands")
     print(f"schedule: address register to lane input through {', '.join(PIPELINE)}")
@@ -319,12 +327,14 @@ def main():
     failures = 0
     deepest = 0
     shortest = None
+    longest_stream = 0
     for width in args.widths:
         violations = Violations()
         run, waits, longest, slack, mono_slack = run_width(width, timing, violations)
         depth = smallest_queue(width, timing, max(timing.queue, 16))
         deepest = None if depth is None or deepest is None else max(deepest, depth)
         shortest = run.shortest_path if shortest is None else min(shortest, run.shortest_path)
+        longest_stream = max(longest_stream, run.longest_stream)
         print(f"W={width}: {len(run.writes)} writes, {run.matching_reads} matching reads, {run.output_reads_done} output reads for d=0..{timing.disparity_range - 1}")
         print(f"       tightest gradient {run.shortest_path} edges, row buffer margin {run.tightest_row_buffer} edges, pair handover margin {run.handover} cycles, "
               f"output waits {waits} cycles (longest {longest}), overwrite margin color {slack} mono {mono_slack} cycles, "
@@ -333,11 +343,13 @@ def main():
             print(f"       with a queue of {depth - 1}: {smallest_queue_failure(width, timing, depth - 1)}")
         violations.report("       ")
         failures += violations.total()
+
     if shortest != PATH_EDGES:
-        print(f"schedule: FAIL the tightest gradient takes {shortest} edges from the bank address register to the lane input register, the specification counts {PATH_EDGES}")
+        print(f"schedule: FAIL the tightest gradient takes {shortest} edges from the bank address register to the lane input register, "
+              f"the specification counts {PATH_EDGES}")
         failures += 1
     queue_note = "none holds" if deepest is None else f"{deepest} words"
-    print(f"schedule: tightest gradient {shortest} edges, smallest mono line-0 queue for all widths {queue_note}, {time.monotonic() - started:.1f} s")
+    print(f"schedule: tightest gradient {shortest} edges with streams of at most {longest_stream} words, smallest mono line-0 queue for all widths {queue_note}, {time.monotonic() - started:.1f} s")
     if failures:
         print(f"schedule: FAIL, {failures} violations")
         return 1

@@ -140,11 +140,16 @@ module dpe_matcher #(
   assign mono_shift = 4'd9 - mono_high_rem_q;
 
   // CONSUMPTION SCHEDULE
-  // This count repeats the request count twelve cycles later. Pass p of a
-  // row then reads the row buffer 11 + p cycles after the row's first
-  // request, when words 0 to 7 + p have landed. Its last position,
-  // LANES * (p + 1) + 6, lies in word (LANES * (p + 1) + 6 + s) / 10 with
-  // s <= 8, which is at most 7 + p for every pass up to LANES = 16.
+  // A row stream has at most STREAM_WORDS words, and this count repeats the
+  // request count STREAM_WORDS - 3 cycles later (twelve at D = 128). Pass p
+  // of a row then reads the row buffer STREAM_WORDS - 4 + p cycles after the
+  // row's first request, when words 0 to STREAM_WORDS - 8 + p have landed, so
+  // the last word of the longest stream is consumed in the cycle after it
+  // lands. Its last position, LANES * (p + 1) + 6, lies in word
+  // (LANES * (p + 1) + 6 + s) / 10 with s <= 8, which is at most
+  // STREAM_WORDS - 8 + p for every pass at D = 96, 112 and 128.
+  localparam int STREAM_WORDS = (DISPARITY_RANGE + 15) / 10 + 1;
+
   logic [11:0] start_delay_q;
   logic        consume_start;
   logic        consume_q;
@@ -160,7 +165,7 @@ module dpe_matcher #(
     else
       start_delay_q <= {start_delay_q[10:0], start};
 
-  assign consume_start = start_delay_q[11];
+  assign consume_start = start_delay_q[STREAM_WORDS-4];
   assign consume_end = consume_left_q == 7'd0 && consume_row_q == 3'd7 && consume_pass_q == 3'd7;
 
   always_ff @(posedge clk)

@@ -1,6 +1,6 @@
 // Stereo luma-transfer engine: two band writers, the matcher, the cross-check and the luma output.
 module ieper_dpe #(
-  parameter int DISPARITY_RANGE = 128
+  parameter int DISPARITY_RANGE = 96
 ) (
   // CLOCKS AND RESETS
   input  logic        core_clk,
