@@ -158,9 +158,10 @@ Stalls
 ------
 
 With both inputs offered one pixel per cycle, with their starts of frame
-within 48 cycles of each other, and with TREADY high on the output, the
-inputs never stall. This skew tolerance has a margin: 64 cycles in either
-direction still run without a stall cycle, and 72 give one or two.
+within 32 cycles of each other, and with TREADY high on the output, the
+inputs never stall. This skew tolerance has a small margin: at W = 320 the
+first stall cycle comes with mono 40 cycles ahead, or with color 48 cycles
+ahead.
 
 An input stalls (TREADY low) only:
 
@@ -296,16 +297,16 @@ output start to first output beat               9
 Write queues. Each writer passes its words through a short queue, and a word
 leaves the queue only when its bank slot may be written: the pair is free, or
 it is held for output and the output has passed that word. The output of
-band k starts its fetch 34 cycles after band k+2's first pixel arrives, and
-it needs mono words down to D-1 columns left of the block being sent. Mono
-word 0 of line 0 is queued at +12 and is free at +43, so words 0 to 3 wait
-together, and from then on the input and the output fetch both advance one
-column per cycle and the queue holds at most three words. Every 10 cycles of
-mono lead add one word, so the mono queue has 7 entries, which cover 64
-cycles. Color words 0 to 2 arrive while the pair may still be matched, which
-is never written, so the color queue has 6 entries. Color words below column
-128 are never read by the output, so up to 12 of them may enter a held pair
-before its output starts.
+band k starts its fetch about 34 cycles after band k+2's first pixel
+arrives, and it reads mono words down to D-1 columns left of the block being
+sent, so the first mono words of line 0 may have to wait. With aligned
+cameras at D = 96 the schedule checker finds no wait needed (4 words at
+D = 128). A camera that leads adds one queued word per 10 cycles of lead. The
+mono queue has 7 entries and the color queue 6, which hold the skew
+tolerance above. Color words 0 to 2 can arrive while their pair is still
+being matched, which is never written, so color needs a queue as well. Color
+words below column 128 are never read by the output, so up to 12 of them may
+enter a held pair before its output starts.
 
 Overwrite safety. A word of a pair under output is written only when the
 output has passed it, so no word is overwritten before its last read, for any

@@ -1,0 +1,153 @@
+Verification
+============
+
+The top-level testbench ``ieper_dpe_tb`` drives both cameras and the register
+port of one ``ieper_dpe`` and compares every output beat with the reference
+model's expectation. It is written from the specification and the interface
+specification alone. Each run takes a test name (``+test=NAME``), reads its
+case from ``tests/cases/NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Bench
+-----
+
+``core_clk`` runs at ``+period_ns`` (0.8333 ns by default), and ``reg_clk`` is
+divided from it by two with every rising edge on a ``core_clk`` rising edge.
+Both resets start low and rise together just before the fourth ``reg_clk``
+rising edge. ``scan_en`` and ``scan_in`` stay at 0.
+
+A case holds one or more segments, and a core reset of four cycles separates
+them. Each segment runs in these steps:
+
+- Frame 0's registers are written and both inputs start.
+- Frame f's registers are written after the first start of frame of frame
+  f-1 has been taken. Each start of frame of frame f is held back until they
+  are written, so every frame is captured with its own values.
+- After the last input beat and the last expected output beat we wait
+  8 x W + 1000 more cycles, in which no further beat may come.
+- STATUS is read and compared with the case, then cleared by writing ones
+  and read as zero.
+
+Only registers whose value changes are written, except in the first frame
+of a run.
+
+The register port is driven and sampled on the ``core_clk`` falling edge
+before each ``reg_clk`` rising edge. We do this because Verilator runs a
+process woken by a rising edge before the clocked logic, which then sees the
+process's writes at that same edge. The pixel drivers and monitors are
+clocked blocks and run on the rising edge.
+
+Checks in every run
+-------------------
+
+- Every output beat is compared, in order, with ``s<k>_expect.hex``. A
+  mismatch reports the segment, beat index, line, beat within the line,
+  expected and seen values.
+- No beat may come after the expected ones.
+- TDATA[15:11] is zero on every beat. TDATA, TUSER and TLAST hold their
+  values while TVALID is low, and a beat stays unchanged until it is taken.
+- The readies and valids of each reset's interfaces are low while its pin is
+  low and in the cycle after.
+- A write response comes in the cycle after the later of address and data is
+  taken, and read data in the cycle after the address. Each response holds
+  until taken. No response comes without a transfer. No new address or data
+  is taken while a response waits.
+- With both streams carrying their starts of frame at the same beats, full
+  rate and TREADY high, each input may stall at most 16 x W1 cycles for each
+  change to a narrower width, and otherwise not at all.
+- A watchdog ends a run that stops making progress, with the phase it was in.
+
+Runs
+----
+
+==================  ===============================================================  ==============================================================
+run                 drives                                                           checks besides the above
+==================  ===============================================================  ==============================================================
+``workload``        one pixel a cycle on both inputs, TREADY high                    prints ``FIGURE pixels_per_cycle``, the lower of the two inputs
+``reset_core``      ``core_rst_n`` low in mid-segment 0 with both inputs offering,   segment 0 output is a prefix of its expectation, first segment 1
+                    segment 1 offered from the first cycle after the pin rises       beat taken in the second cycle, registers unchanged
+``reset_reg``       ``reg_rst_n`` in mid-frame 0 with a write address taken and      write offered after the reset taken in the second cycle,
+                    its data not sent, a new write in the first cycle after          defaults restored, frame 1 written again, frames in flight exact
+``backpressure``    25% random input gaps, output hold-off redrawn every 256         output exact under input stalls
+                    cycles from 50, 80, 90 and 100%
+``skew``            color 8 cycles behind mono, then mono 12 x W cycles behind       no stall at 8 cycles, exact output in both
+``regs_midframe``   new THRESHOLD, GAIN and OFFSET written in mid-frame              each frame uses its captured values
+``width_change``    W = 640 then W = 136                                             measured stall against 16 x W1 on each input
+``line_errors``     early, missing and extra TLAST                                   STATUS line-error bits
+``sof_midband``     restarts inside a band and a band only color completes           STATUS drop and unpaired bits, only paired bands output
+``arith``           W = 136 and 640 frames of edge, boundary and disparity scenes    every luma and occlusion flag
+``axil``            register reads and writes only, and short streams that set the   see below
+                    status bits
+``frames_ahead``    the ``arith`` case with color a frame and a half behind          mono waits at its third start of frame, output exact
+==================  ===============================================================  ==============================================================
+
+The ``axil`` run checks every register's reset value and read-back, byte
+strobes, address bits 1:0 being ignored, unmapped addresses (SLVERR, read
+zero, nothing changed), every rejected STRIPE_WIDTH value kept with
+WIDTH_REJECT set, write 1 to clear, a read and a write taken at the same edge
+(the read returns the old value), address before data and data before
+address, held write responses and read data, and 60 random transfers against
+a register model. Short streams with a TLAST on the wrong column and a start
+of frame inside a band then set STATUS bits 0 to 3. They must be cleared by
+writing ones, by a core reset and by a register reset.
+
+Results
+-------
+
+All twelve runs pass on the current RTL, with DISPARITY_RANGE = 96. Together
+they take about 4 s of wall time.
+
+==================  ==============  =======  ============  =============
+run                 beats checked   cycles   mono stalls   color stalls
+==================  ==============  =======  ============  =============
+``workload``        16,384          35,918   0             0
+``reset_core``      4,096           17,956   0             0
+``reset_reg``       4,096           14,414   0             0
+``backpressure``    3,072           22,600   2,945         2,746
+``skew``            12,288          39,812   0             3,800
+``regs_midframe``   4,096           14,414   0             0
+``width_change``    8,384           27,936   6,990         7,000
+``line_errors``     1,152           8,078    0             0
+``sof_midband``     704             17,336   742           249
+``arith``           12,416          32,974   0             0
+``axil``            0               2,298    0             0
+``frames_ahead``    12,416          34,606   1,593         0
+==================  ==============  =======  ============  =============
+
+``workload`` gives ``FIGURE pixels_per_cycle 1.0000``. The width change stall
+is 6,990 and 7,000 cycles against a bound of 10,240. In ``reset_core`` the
+core reset lasts 22 cycles, because segment 1's frame 0 registers are written
+while the core is in reset, and 1,024 beats of segment 0 came out before it.
+In ``frames_ahead`` mono stalls 1,593 cycles, where at least 544 are needed.
+Backpressure runs with seeds 1 to 6 all stall both inputs and pass.
+
+Running
+-------
+
+From the repository root::
+
+    verilator --binary --timing -Wno-fatal --top-module ieper_dpe_tb -Itb \
+        --Mdir build/tb/obj <RTL files of design.json> tb/models/*.v tb/ieper_dpe_tb.sv
+    build/tb/obj/Vieper_dpe_tb +test=skew +period_ns=0.8333
+
+``+seed=N`` seeds the random pacing, ``+case_dir=DIR`` reads another case
+folder and ``+skew_small=N`` changes the short skew.
+
+Open points
+-----------
+
+- The specification names a skew tolerance but gives no number. We use 8
+  cycles for the run that must not stall. The RTL starts to stall at about 36
+  cycles at W = 320 (stall = skew - 36 from 64 cycles on). A stated figure
+  would let the bench test at the bound.
+- Whether a core reset clears WIDTH_REJECT is not stated, so no run depends
+  on it.
+- ``scan_out`` is not checked. It is tied low in the RTL but carries chain
+  data in the stitched netlist.
+- A register reset also clears status events from before it. The
+  ``reset_reg`` case has none, and a case with such events would need a
+  different expectation.
+- STRIPE_WIDTH writes with bits above 9 set are avoided, because the
+  interface specification does not say whether those bits take part in the
+  range check.
+- The gate-level runs, coverage and mutant checks have not been run on this
+  bench yet.

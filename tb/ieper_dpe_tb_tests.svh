@@ -1,0 +1,509 @@
+// WORKLOAD
+task automatic test_workload();
+  real rate [2];
+  real lowest;
+  run_all_segments(1'b1);
+  for (int c = 0; c < 2; c++) begin
+    if (run_accepted[c] == 0) begin
+      fail("no pixel was accepted");
+      return;
+    end
+    rate[c] = real'(run_accepted[c]) / real'(last_accept[c] - first_accept[c] + 1);
+  end
+  lowest = rate[0] < rate[1] ? rate[0] : rate[1];
+  if (config_waits > 0)
+    $display("NOTE a start of frame waited %0d cycles for its registers, which lowers the figure", config_waits);
+  $display("FIGURE pixels_per_cycle %.4f", lowest);
+endtask
+
+// CORE RESET
+// Segment 0 is cut by core_rst_n in mid-traffic. Segment 1 is offered from
+// the first cycle after the pin rises, so its first beat must be taken in the
+// second. The registers are read back once segment 1 runs.
+task automatic test_reset_core();
+  int before_reset;
+  longint reset_from;
+  if (!load_segment(0)) begin
+    fail($sformatf("no segment 0 in %s", case_dir));
+    return;
+  end
+  start_segment(0, 0);
+  set_deadline("reset_core trigger", input_budget());
+  while (!(out_count > 0 && out_count >= expect_total / 2)
+         && 10 * next_beat[0] < 9 * beat_total[0] && 10 * next_beat[1] < 9 * beat_total[1])
+    @(negedge core_clk);
+  if (inputs_done()) fail("segment 0 ended before the core reset");
+  generation++;
+  core_reset_request = 1'b1;
+  reset_from = core_cycle;
+  repeat (3) @(negedge core_clk);
+  before_reset = out_count;
+  for (int c = 0; c < 2; c++) begin
+    if (!reset_offered[c])
+      fail($sformatf("the %s input offered no beat in the first cycle of the reset", c == 0 ? "mono" : "color"));
+  end
+
+  if (!load_segment(1)) begin
+    fail("reset_core needs segment 1");
+    return;
+  end
+  axil_claim();
+  program_frame(0);
+  axil_release();
+
+  @(negedge core_clk);
+  generation++;
+  frames_programmed = 1;
+  clear_segment_counts();
+  drive_start = '{0, 0};
+  core_reset_request = 1'b0;
+  restart_request = 1'b1;
+  fork
+    frame_programmer(generation, 1);
+  join_none
+  axil_claim();
+  check_config_registers();
+  axil_release();
+  for (int c = 0; c < 2; c++) begin
+    if (segment_first_accept[c] != restart_cycle + 2)
+      fail($sformatf("first %s beat after the reset was taken at cycle %0d, the pin rose at cycle %0d",
+                     c == 0 ? "mono" : "color", segment_first_accept[c], restart_cycle));
+  end
+  $display("NOTE %0d beats of segment 0 matched before the reset, core_rst_n low for %0d cycles",
+           before_reset, restart_cycle - reset_from - 1);
+  finish_segment();
+  if (streams_aligned()) check_stalls(stall_bound());
+endtask
+
+// REGISTER RESET
+// A write whose data never comes is cut by reg_rst_n, and another write is
+// offered in the first cycle after the pin rises.
+task automatic reg_reset_in_flight();
+  logic [31:0] data;
+  logic [1:0] resp;
+  longint taken;
+  longint effect;
+  longint rise;
+  axil_claim();
+  aw_send(ADDR_THRESHOLD, 0, taken);
+  reg_rst_n = 1'b0;
+  repeat (3) reg_step();
+  reg_rst_n = 1'b1;
+  rise = reg_cycle + 1;
+  s_axil_awaddr = ADDR_OFFSET;
+  s_axil_awvalid = 1'b1;
+  s_axil_wdata = 32'h2A5;
+  s_axil_wstrb = 4'hF;
+  s_axil_wvalid = 1'b1;
+  model_reset();
+  axil_write_timed(ADDR_OFFSET, 32'h2A5, 4'hF, 0, 0, 0, resp, effect);
+  if (effect != rise + 1)
+    fail($sformatf("write offered in the first cycle after the register reset was taken at reg edge %0d, expected %0d",
+                   effect, rise + 1));
+  check_config_registers();
+  axil_read(ADDR_STATUS, 0, data, resp);
+  if (data[5] !== 1'b0) fail($sformatf("STATUS reads %08h after the register reset", data));
+  axil_release();
+endtask
+
+// The reset comes in mid-frame 0 after its capture. Frame 1 is programmed
+// only afterwards, because the reset restores the defaults.
+task automatic test_reset_reg();
+  int sof_index [2][2];
+  int middle [2];
+  if (!load_segment(0)) begin
+    fail($sformatf("no segment 0 in %s", case_dir));
+    return;
+  end
+  for (int c = 0; c < 2; c++) begin
+    int found = 0;
+    sof_index[c] = '{0, beat_total[c]};
+    for (int i = 1; i <= beat_total[c] && found < 2; i++) begin
+      if (beat_word(c, i)[11]) begin
+        sof_index[c][found] = i;
+        found++;
+      end
+    end
+    middle[c] = (sof_index[c][0] + sof_index[c][1]) / 2;
+  end
+  start_segment(0, 0, 1'b0);
+  set_deadline("reset_reg trigger", input_budget());
+  while (!inputs_done() && !(sof_first() >= 1 && next_beat[0] >= middle[0] && next_beat[1] >= middle[1]))
+    @(negedge core_clk);
+  if (inputs_done()) fail("segment 0 ended before the register reset");
+  $display("NOTE register reset with %0d output beats taken", out_count);
+  reg_reset_in_flight();
+  fork
+    frame_programmer(generation, 1);
+  join_none
+  finish_segment();
+  if (streams_aligned()) check_stalls(stall_bound());
+endtask
+
+// BACKPRESSURE
+task automatic test_backpressure();
+  gap_percent = 25;
+  vary_hold = 1'b1;
+  run_all_segments(1'b0);
+  gap_percent = 0;
+  vary_hold = 1'b0;
+  hold_percent = 0;
+endtask
+
+// SKEW
+// Each segment runs twice: mono ahead by the specified tolerance, which must not stall,
+// then color ahead by a band and a half.
+task automatic test_skew();
+  int near_skew = 32;
+  int far_skew;
+  int k = 0;
+  void'($value$plusargs("skew_small=%d", near_skew));
+  while (load_segment(k)) begin
+    if (k > 0) core_reset_pulse(4);
+    start_segment(0, near_skew);
+    finish_segment();
+    if (!streams_aligned()) fail("skew needs streams with the same starts of frame");
+    check_stalls(stall_bound());
+    core_reset_pulse(4);
+    far_skew = 12 * int'(frame_value(0, 0));
+    start_segment(far_skew, 0);
+    finish_segment();
+    $display("NOTE skew of %0d cycles: stalls mono %0d color %0d", far_skew, segment_stalls[0], segment_stalls[1]);
+    k++;
+  end
+  if (k == 0) fail($sformatf("no segment found in %s", case_dir));
+endtask
+
+// FRAMES AHEAD
+// Color starts a frame and a half late, so mono reaches its third start of
+// frame before color's second and must wait there.
+task automatic test_frames_ahead();
+  int sof [3] = '{0, 0, 0};
+  int found = 0;
+  int delay;
+  longint least;
+  if (!load_segment(0)) begin
+    fail($sformatf("no segment 0 in %s", case_dir));
+    return;
+  end
+  for (int i = 1; i <= beat_total[0] && found < 3; i++) begin
+    if (mono_mem[i][11]) sof[found++] = i;
+  end
+  if (!streams_aligned() || found < 3) begin
+    fail("frames_ahead needs aligned streams of three frames or more");
+    return;
+  end
+  delay = (sof[1] + sof[2]) / 2 - sof[0];
+  start_segment(0, delay);
+  finish_segment();
+  least = longint'(delay + sof[1] - sof[2]) - config_waits;
+  if (segment_stalls[0] < least)
+    fail($sformatf("mono stalled %0d cycles with color %0d cycles behind, it must wait at least %0d",
+                   segment_stalls[0], delay, least));
+  $display("NOTE color %0d cycles behind: stalls mono %0d color %0d, at least %0d on mono",
+           delay, segment_stalls[0], segment_stalls[1], least);
+endtask
+
+// WIDTH CHANGE
+task automatic test_width_change();
+  int k = 0;
+  while (load_segment(k)) begin
+    if (k > 0) core_reset_pulse(4);
+    if (!streams_aligned()) fail("width_change needs streams with the same starts of frame");
+    if (stall_bound() == 0) fail("width_change has no change to a narrower stripe");
+    run_even_segment();
+    $display("NOTE width change stall: mono %0d color %0d cycles, bound %0d",
+             segment_stalls[0], segment_stalls[1], stall_bound());
+    k++;
+  end
+  if (k == 0) fail($sformatf("no segment found in %s", case_dir));
+endtask
+
+// REGISTER INTERFACE
+localparam logic [7:0] UNMAPPED [8] = '{8'h14, 8'h18, 8'h1C, 8'h20, 8'h44, 8'h8C, 8'hD0, 8'hFC};
+localparam logic [31:0] GOOD_WIDTHS [6] = '{136, 640, 504, 632, 256, 512};
+localparam logic [31:0] BAD_WIDTHS [11] = '{0, 8, 128, 130, 135, 137, 644, 648, 1016, 1023, 32'hFFFF_FFFF};
+
+task automatic check_all_registers();
+  for (int i = 0; i < 5; i++) axil_read_check(8'(4 * i));
+endtask
+
+task automatic write_read(logic [7:0] addr, logic [31:0] data, logic [3:0] strb);
+  axil_write_check(addr, data, strb);
+  axil_read_check(addr);
+endtask
+
+// A write and a read offered together. The read must return the value
+// before the write when both are taken at the same edge.
+task automatic write_with_read(logic [7:0] write_addr, logic [31:0] data, logic [3:0] strb,
+                               logic [7:0] read_addr, int w_delay, int r_delay, bit same_edge);
+  logic [31:0] old_value;
+  logic [31:0] seen;
+  logic [1:0] resp;
+  logic [1:0] rresp;
+  longint effect;
+  longint read_taken;
+  old_value = model_read(read_addr);
+  fork
+    axil_write_timed(write_addr, data, strb, w_delay, w_delay, 0, resp, effect);
+    begin
+      repeat (r_delay) reg_step();
+      axil_read_timed(read_addr, 0, seen, rresp, read_taken);
+    end
+  join
+  if (same_edge && read_taken != effect)
+    fail($sformatf("a read of %02h and a write to %02h offered together were taken at reg edges %0d and %0d",
+                   read_addr, write_addr, read_taken, effect));
+  if (read_taken <= effect && seen !== old_value)
+    fail($sformatf("read of %02h taken at edge %0d, write to %02h at edge %0d: read %08h, expected the old %08h",
+                   read_addr, read_taken, write_addr, effect, seen, old_value));
+  if (read_taken > effect && seen !== model_read(read_addr))
+    fail($sformatf("read of %02h after the write reads %08h, expected %08h", read_addr, seen, model_read(read_addr)));
+endtask
+
+// Ten pixels of a line with TLAST on column early_last (none when -1), then
+// an optional second start of frame with four pixels, which drops the
+// partial band. No band completes, so no output is expected.
+function automatic void short_stream(int camera, int early_last, bit restart);
+  logic [31:0] words [16];
+  int count = 0;
+  for (int i = 0; i < 10; i++) words[count++] = {20'd0, i == 0, i == early_last, 10'(100 + i)};
+  if (restart) begin
+    for (int i = 0; i < 5; i++) words[count++] = {20'd0, i == 0, 1'b0, 10'(200 + i)};
+  end
+  for (int i = 0; i < count; i++) begin
+    if (camera == 0) mono_mem[i + 1] = words[i];
+    else color_mem[i + 1] = words[i];
+  end
+  beat_total[camera] = count;
+endfunction
+
+task automatic run_short_streams();
+  frame_total = 0;
+  expect_total = 0;
+  @(negedge core_clk);
+  generation++;
+  next_beat = '{1, 1};
+  sof_accepted = '{0, 0};
+  clear_segment_counts();
+  drive_start = '{0, 0};
+  drive_enable = 1'b1;
+  while (!inputs_done()) @(negedge core_clk);
+  repeat (16) @(negedge core_clk);
+  drive_enable = 1'b0;
+endtask
+
+task automatic expect_status(logic [5:0] wanted, string when);
+  logic [31:0] data;
+  logic [1:0] resp;
+  axil_read(ADDR_STATUS, 0, data, resp);
+  if (data !== {26'd0, wanted}) fail($sformatf("STATUS reads %08h %s, expected %02h", data, when, wanted));
+  model_reg[4] = {26'd0, wanted};
+endtask
+
+task automatic test_axil();
+  logic [31:0] first_data;
+  logic [31:0] second_data;
+  logic [1:0] first_resp;
+  logic [1:0] second_resp;
+  longint first_addr;
+  longint second_addr;
+  longint first_wdata;
+  longint second_wdata;
+  longint first_seen;
+  longint second_seen;
+  longint first_taken;
+  longint second_taken;
+  logic [7:0] addr;
+  logic [31:0] data;
+  set_deadline("axil", 200_000);
+  axil_claim();
+
+  // reset values and unmapped reads
+  check_all_registers();
+  foreach (UNMAPPED[i]) axil_read_check(UNMAPPED[i]);
+
+  // read-back
+  for (int i = 0; i < 3; i++) begin
+    write_read(8'(4 * i), 32'hFFFF_FFFF, 4'hF);
+    write_read(8'(4 * i), 32'h0000_0000, 4'hF);
+    write_read(8'(4 * i), 32'hAAAA_AAAA, 4'hF);
+    write_read(8'(4 * i), 32'h5555_5555, 4'hF);
+    write_read(8'(4 * i), $urandom, 4'hF);
+  end
+  foreach (GOOD_WIDTHS[i]) write_read(ADDR_STRIPE_WIDTH, GOOD_WIDTHS[i], 4'hF);
+  axil_read_check(ADDR_STATUS);
+
+  // address bits 1:0 are ignored
+  axil_write_check(8'h03, 32'h2A, 4'hF);
+  axil_read_check(8'h01);
+  axil_write_check(8'h06, 32'h9C3, 4'hF);
+  axil_read_check(8'h07);
+  axil_write_check(8'h09, 32'h1F0, 4'hF);
+  axil_read_check(8'h0A);
+  axil_write_check(8'h0E, 32'd136, 4'hF);
+  axil_read_check(8'h0D);
+
+  // byte strobes
+  for (int i = 0; i < 3; i++) begin
+    write_read(8'(4 * i), 32'hFFFF_FFFF, 4'hF);
+    write_read(8'(4 * i), 32'h0000_0000, 4'h2);
+    write_read(8'(4 * i), 32'h0000_0000, 4'h1);
+    write_read(8'(4 * i), 32'hFFFF_FFFF, 4'hC);
+    write_read(8'(4 * i), 32'hFFFF_FFFF, 4'h0);
+    write_read(8'(4 * i), 32'hFFFF_FFFF, 4'h2);
+    write_read(8'(4 * i), 32'hFFFF_FF5A, 4'h1);
+  end
+  write_read(ADDR_STRIPE_WIDTH, 32'd640, 4'hF);
+  write_read(ADDR_STRIPE_WIDTH, 32'h0000_0040, 4'h1);
+  write_read(ADDR_STRIPE_WIDTH, 32'h0000_0100, 4'h2);
+  write_read(ADDR_STRIPE_WIDTH, 32'h0000_0300, 4'h2);
+  write_read(ADDR_STATUS, 32'h3F, 4'hF);
+
+  // unmapped writes change nothing
+  foreach (UNMAPPED[i]) axil_write_check(UNMAPPED[i], 32'hFFFF_FFFF, 4'hF);
+  check_all_registers();
+
+  // rejected widths
+  write_read(ADDR_STRIPE_WIDTH, 32'd320, 4'hF);
+  foreach (BAD_WIDTHS[i]) begin
+    write_read(ADDR_STRIPE_WIDTH, BAD_WIDTHS[i], 4'hF);
+    axil_read_check(ADDR_STATUS);
+    write_read(ADDR_STATUS, 32'h20, 4'hF);
+  end
+
+  // write 1 to clear
+  write_read(ADDR_STRIPE_WIDTH, 32'd12, 4'hF);
+  write_read(ADDR_STATUS, 32'h0, 4'hF);
+  write_read(ADDR_STATUS, 32'h1F, 4'hF);
+  write_read(ADDR_STATUS, 32'hFFFF_FFFF, 4'h0);
+  write_read(ADDR_STATUS, 32'hFFFF_FFDF, 4'hF);
+  write_read(ADDR_STATUS, 32'hFFFF_FFFF, 4'h1);
+  write_read(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF);
+
+  // a read and a write in the same cycle
+  write_with_read(ADDR_THRESHOLD, 32'h11, 4'hF, ADDR_THRESHOLD, 0, 0, 1'b1);
+  write_with_read(ADDR_GAIN, 32'h7E1, 4'hF, ADDR_GAIN, 0, 0, 1'b1);
+  write_with_read(ADDR_OFFSET, 32'h301, 4'hF, ADDR_OFFSET, 0, 0, 1'b1);
+  write_with_read(ADDR_STRIPE_WIDTH, 32'd392, 4'hF, ADDR_STRIPE_WIDTH, 0, 0, 1'b1);
+  write_read(ADDR_STRIPE_WIDTH, 32'd4, 4'hF);
+  write_with_read(ADDR_STATUS, 32'h20, 4'hF, ADDR_STATUS, 0, 0, 1'b1);
+  write_with_read(ADDR_GAIN, 32'h123, 4'hF, ADDR_THRESHOLD, 0, 0, 1'b1);
+  check_all_registers();
+
+  // address before data and data before address, with a read in between
+  fork
+    axil_write_timed(ADDR_GAIN, 32'h456, 4'hF, 0, 4, 0, first_resp, first_taken);
+    begin
+      reg_step();
+      axil_read_timed(ADDR_GAIN, 0, data, second_resp, second_taken);
+      if (data !== 32'h123) fail($sformatf("GAIN reads %08h before its write data came", data));
+    end
+  join
+  axil_read_check(ADDR_GAIN);
+  fork
+    axil_write_timed(ADDR_OFFSET, 32'h0AB, 4'hF, 4, 0, 0, first_resp, first_taken);
+    begin
+      reg_step();
+      axil_read_timed(ADDR_OFFSET, 0, data, second_resp, second_taken);
+      if (data !== 32'h301) fail($sformatf("OFFSET reads %08h before its write address came", data));
+    end
+  join
+  axil_read_check(ADDR_OFFSET);
+
+  // held write response: the next write waits for it
+  fork
+    begin
+      aw_send(ADDR_THRESHOLD, 0, first_addr);
+      aw_send(ADDR_GAIN, 0, second_addr);
+    end
+    begin
+      w_send(32'h2B, 4'hF, 0, first_wdata);
+      w_send(32'hABC, 4'hF, 0, second_wdata);
+    end
+    begin
+      b_take(6, first_resp, first_seen, first_taken);
+      b_take(0, second_resp, second_seen, second_taken);
+    end
+  join
+  if (first_seen != (first_addr > first_wdata ? first_addr : first_wdata) + 1 || first_taken < first_seen + 6)
+    fail("the held write response came or went at the wrong edge");
+  if (second_addr < first_taken || second_wdata < first_taken)
+    fail("a second write was taken while the first response waited");
+  if (second_seen != (second_addr > second_wdata ? second_addr : second_wdata) + 1)
+    fail("the second write response came at the wrong edge");
+  if (first_resp !== OKAY || second_resp !== OKAY) fail("held write responses are not OKAY");
+  model_write(ADDR_THRESHOLD, 32'h2B, 4'hF);
+  model_write(ADDR_GAIN, 32'hABC, 4'hF);
+  axil_transfers += 2;
+  check_all_registers();
+
+  // held read data: the next read waits for it
+  fork
+    begin
+      ar_send(ADDR_GAIN, 0, first_addr);
+      ar_send(ADDR_THRESHOLD, 0, second_addr);
+    end
+    begin
+      r_take(6, first_data, first_resp, first_seen, first_taken);
+      r_take(0, second_data, second_resp, second_seen, second_taken);
+    end
+  join
+  if (first_seen != first_addr + 1 || second_seen != second_addr + 1)
+    fail("held read data came at the wrong edge");
+  if (second_addr < first_taken) fail("a second read was taken while the first data waited");
+  if (first_data !== model_reg[1] || second_data !== model_reg[0])
+    fail($sformatf("held reads return %08h and %08h, expected %08h and %08h",
+                   first_data, second_data, model_reg[1], model_reg[0]));
+  axil_transfers += 2;
+
+  // random transfers
+  repeat (60) begin
+    int kind = $urandom_range(9);
+    addr = kind == 9 ? UNMAPPED[$urandom_range(7)] : 8'(4 * $urandom_range(4) + $urandom_range(3));
+    data = $urandom;
+    if (addr[7:2] == 6'd3) data = $urandom_range(1) ? GOOD_WIDTHS[$urandom_range(5)] : 32'($urandom_range(1023));
+    if (kind < 4) begin
+      write_with_read(addr, data, 4'($urandom), 8'(4 * $urandom_range(4)), $urandom_range(2), $urandom_range(2), 1'b0);
+    end else if (kind < 7) begin
+      axil_write(addr, data, 4'($urandom), $urandom_range(3), $urandom_range(3), $urandom_range(3), first_resp);
+    end else begin
+      axil_read(addr, $urandom_range(3), first_data, first_resp);
+      if (first_data !== model_read(addr))
+        fail($sformatf("read of %02h returns %08h, expected %08h", addr, first_data, model_read(addr)));
+    end
+  end
+  check_all_registers();
+
+  // status events from traffic, cleared by writes and by either reset
+  write_read(ADDR_STATUS, 32'h3F, 4'hF);
+  short_stream(0, 3, 1'b0);
+  short_stream(1, -1, 1'b1);
+  run_short_streams();
+  expect_status(6'h09, "after a mono line error and a color start-of-frame drop");
+  write_read(ADDR_STATUS, 32'h08, 4'hF);
+  write_read(ADDR_STATUS, 32'h36, 4'hF);
+  core_reset_pulse(4);
+  expect_status(6'h00, "after a core reset");
+  short_stream(0, -1, 1'b1);
+  short_stream(1, 5, 1'b0);
+  run_short_streams();
+  expect_status(6'h06, "after a color line error and a mono start-of-frame drop");
+  write_read(ADDR_STATUS, 32'h3F, 4'hF);
+  core_reset_pulse(4);
+  short_stream(0, 7, 1'b1);
+  short_stream(1, 2, 1'b1);
+  run_short_streams();
+  expect_status(6'h0F, "after line errors and start-of-frame drops on both inputs");
+  write_read(ADDR_STRIPE_WIDTH, 32'd100, 4'hF);
+
+  // register reset restores the defaults
+  reg_step();
+  reg_rst_n = 1'b0;
+  repeat (2) reg_step();
+  reg_rst_n = 1'b1;
+  repeat (2) reg_step();
+  model_reset();
+  check_all_registers();
+  axil_release();
+endtask
