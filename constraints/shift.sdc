@@ -1,0 +1,54 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode holds the scan enable high. The clock gates pass every edge then, since it is also their test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+# The SRAM has only a typical view, so it carries twice the margin of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set reg [at_mean_arrival reg_clk]
+
+# core_clk ports, with scan chains 0 to 14
+set core_inputs [get_ports {s_mono_tdata[*] s_mono_tvalid s_mono_tuser s_mono_tlast s_color_tdata[*] s_color_tvalid s_color_tuser s_color_tlast m_luma_tready core_rst_n scan_en}]
+set core_outputs [get_ports {s_mono_tready s_color_tready m_luma_tdata[*] m_luma_tvalid m_luma_tuser m_luma_tlast}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# reg_clk ports, with scan chain 15
+set reg_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready reg_rst_n scan_in[15]}]
+set reg_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[15]}]
+set_input_delay {*}$reg -max 3000 $reg_inputs
+set_input_delay {*}$reg -min 0 $reg_inputs
+set_output_delay {*}$reg -max 3000 $reg_outputs
+set_output_delay {*}$reg -min 0 $reg_outputs

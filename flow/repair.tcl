@@ -1,0 +1,46 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage 5_gpl $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# PORTS AND DESIGN RULES
+# The scan enable is freed for this step only, so that its net is buffered like any other.
+unset_case_analysis [get_ports scan_en]
+hold_slvt
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+report_cells 6_repair_design
+
+# SETUP
+# LVT first, then SLVT where LVT falls short.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+report_cells 6_repair_lvt
+report_slack 6_repair_lvt
+free_slvt
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# PORT DRIVERS
+# Port buffers stay LVT. Any that repair moved to SLVT goes back to its LVT twin.
+set db [ord::get_db]
+set restored 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match "BUF*_ASAP7_75t_SL" $master]} continue
+    $inst swapMaster [$db findMaster [regsub {_SL$} $master _L]]
+    incr restored
+  }
+}
+puts "port buffers restored to LVT: $restored"
+estimate_parasitics -placement
+
+# CHECKS
+lassign [report_cells 6_repair] cells area slvt
+if {100.0 * $slvt / $cells > $::env(SLVT_LIMIT)} {
+  fail "SLVT on [format %.1f [expr {100.0 * $slvt / $cells}]]% of cells, over $::env(SLVT_LIMIT)%"
+}
+report_slack 6_repair
+save_stage 6_repair
