@@ -128,7 +128,9 @@ Faults and fixes
      - high
      - One configuration is captured per frame, at the first start of
        frame; the other camera uses that copy.
-     - bench run ``regs_midframe``
+     - bench run ``frames_ahead`` (color a frame and a half behind, so
+       every frame's registers are rewritten before color's start of
+       frame) and ``regs_midframe``
    * - R15
      - After ``core_rst_n`` in mid-line, the first pixel accepted could be
        taken as column 0 of line 0.

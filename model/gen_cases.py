@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -6,7 +7,8 @@ from pathlib import Path
 import numpy as np
 
 from model import dpe
-from model.scene import Noise, edged, known_disparities, periodic, region_map, stereo_pair, texture, word_spikes
+from model.scene import (Noise, edged, gradient_steps, known_disparities, periodic, quarters, region_map, stereo_pair,
+                         texture, word_spikes)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -86,6 +88,377 @@ def scene(noise, width, band_regions, detail=40, quiet=(), scale=1024, bias=0, j
     other = texture(noise, lines, width, detail)
     color, mono = stereo_pair(noise, world, disparity, other=other, scale=scale, bias=bias, jitter=jitter)
     return color, mono, disparity
+
+
+# SENSITIVE SCENES
+# Each target is a color block b matched exactly at disparity d, whose mono
+# block m = floor((8b - d) / 8) is checked against it. A copied window gives
+# each direction a runner-up at least two disparities away: above d it ties,
+# below d it costs one count more. A change of one count in either direction's
+# cost then moves the result and the cross-check fails.
+
+SATURATING = list(range(120, 128)) + list(range(-128, -120)) + [200, -200]
+LIFT = 32                            # added to a copied mono window so that its luma differs
+FLOOR, CEILING = 40, 983             # pixel range of the scenes, leaving room for LIFT and one-count moves
+LANES_AT_DEFAULT = dpe.DEFAULT_RANGE // 8
+
+
+@dataclass
+class Target:
+    disparity: int
+    block: int
+    mc_partner: int = 0              # signed offset of the mono-to-color runner-up, 0 for none
+    cm_partner: int = 0              # the same for color to mono
+    edge: int = 0                    # 1: 16 x cost equals texture x THRESHOLD, 2: exceeds it by 8
+
+    @property
+    def mono_block(self):
+        return (8 * self.block - self.disparity) // 8
+
+    def color_windows(self):
+        """Pixel spans, first to last, that the color side of both matches reads."""
+        mc = 8 * self.mono_block + self.disparity
+        return [(8 * self.block - 1, 8 * self.block + 8), (mc - 1, mc + 8)]
+
+    def mono_windows(self):
+        cm = 8 * self.block - self.disparity
+        return [(8 * self.mono_block - 1, 8 * self.mono_block + 8), (cm - 1, cm + 8)]
+
+    def mc_copy(self, offset):
+        first, last = self.color_windows()[1]
+        return first + offset, last + offset
+
+    def cm_copy(self, offset):
+        first, last = self.mono_windows()[1]
+        return first - offset, last - offset
+
+
+def overlaps(span, spans):
+    return any(span[0] <= last and first <= span[1] for first, last in spans)
+
+
+def place_partners(targets, width, prefer_below, lanes):
+    """Pick each runner-up offset so that no copy lands on a window that another target reads.
+
+    Offsets whose runner-up lane is not yet in lanes (one set for each direction) are tried first, so
+    that the runner-ups spread over the lanes. A prefer_below of None tries offsets below first on every
+    other target that gets a runner-up, and targets over the threshold get none.
+    """
+    color_used = [span for t in targets for span in t.color_windows()]
+    mono_used = [span for t in targets for span in t.mono_windows()]
+    above = list(range(18, 31))
+    below = [-offset for offset in range(10, 23)]
+    for index, t in enumerate(targets):
+        if t.edge == 2:
+            continue
+        below_first = prefer_below if prefer_below is not None else index % 4 == 2
+        order = below + above if below_first else above + below
+        for direction, used, spans in (("mc", color_used, t.mc_copy), ("cm", mono_used, t.cm_copy)):
+            seen = lanes[direction]
+            for offset in sorted(order, key=lambda k: (t.disparity + k) % LANES_AT_DEFAULT in seen):
+                d = t.disparity + offset
+                span = spans(offset)
+                reach = 8 * t.mono_block + 7 + d <= width - 1 if direction == "mc" else True
+                if 0 <= d < dpe.DEFAULT_RANGE and reach and span[0] >= 0 and span[1] <= width - 1 \
+                        and not overlaps(span, used):
+                    setattr(t, f"{direction}_partner", offset)
+                    used.append(span)
+                    seen.add(d % LANES_AT_DEFAULT)
+                    break
+
+
+def away(value, against):
+    """Step that moves a gradient one count further from the other camera's gradient."""
+    if value != against:
+        return 1 if value > against else -1
+    return -1 if value > 0 else 1
+
+
+def move_end(image, line, span, end, steps):
+    """Move the gradient just inside one end of a pixel span by steps counts, through the end pixel alone."""
+    pixel = span[1] if end else span[0]
+    image[line, pixel] += 4 * steps if end else -4 * steps
+
+
+def end_room(image, line, span, end, direction):
+    """Counts the end gradient can move in the direction without saturating or leaving the pixel range."""
+    column = span[1] - 1 if end else span[0] + 1
+    value = int(quarters(image[line:line + 1])[0, column])
+    pixel = int(image[line, span[1] if end else span[0]])
+    if not -128 <= value <= 127:
+        return 0
+    limit = 127 - value if direction > 0 else value + 128
+    pixel_room = (CEILING - pixel if direction * (1 if end else -1) > 0 else pixel - FLOOR) // 4
+    return max(0, min(limit, pixel_room))
+
+
+def raise_cost(image, span, against, amount, noise):
+    """Raise the cost of the window inside span by amount, through the end pixels of its lines."""
+    order = [(line, end) for line in noise.generator.sample(range(8), 8) for end in (1, 0)]
+    for line, end in order:
+        if amount == 0:
+            break
+        column = span[1] - 1 if end else span[0] + 1
+        value = int(np.clip(quarters(image[line:line + 1])[0, column], -128, 127))
+        direction = away(value, against(line, column))
+        steps = min(amount, end_room(image, line, span, end, direction))
+        move_end(image, line, span, end, direction * steps)
+        amount -= steps
+    if amount:
+        raise ValueError(f"cost of span {span} cannot be raised by {amount} more")
+
+
+def sensitive_scene(noise, width, targets, lanes, steps=False, shaped=None, prefer_below=True):
+    """Color and mono of one band that holds the targets, with their runner-up copies."""
+    regions = [(max(0, 8 * t.block - t.disparity - 8) if i else 0, t.disparity) for i, t in enumerate(targets)]
+    if any(later[0] <= earlier[0] for earlier, later in zip(regions, regions[1:])):
+        raise ValueError("target regions are not in column order")
+    world = stepped_world(noise, width, regions) if steps else np.clip(texture(noise, 8, width + dpe.MARGIN, 60), FLOOR, CEILING)
+    color, mono = stereo_pair(noise, world, region_map(8, width, regions))
+    if shaped is not None:
+        shaped(noise, color, mono, targets)
+    place_partners(targets, width, prefer_below, lanes)
+    gc = np.clip(quarters(color), -128, 127)
+    gm = np.clip(quarters(mono), -128, 127)
+    for t in targets:
+        if t.mc_partner:
+            first, last = t.color_windows()[1]
+            span = t.mc_copy(t.mc_partner)
+            color[:, span[0]:span[1] + 1] = color[:, first:last + 1]
+            if t.mc_partner < 0:
+                base = 8 * t.mono_block - span[0] - 1
+                raise_cost(color, span, lambda line, column: int(gm[line, column + base]), 1, noise)
+        if t.cm_partner:
+            first, last = t.mono_windows()[1]
+            span = t.cm_copy(t.cm_partner)
+            window = mono[:, first:last + 1]
+            lift = LIFT if window.max() + LIFT + 4 <= 1023 else -LIFT
+            if window.min() + lift - 4 < 0:
+                raise ValueError(f"mono window of block {t.block} spans too wide a range to be lifted")
+            mono[:, span[0]:span[1] + 1] = window + lift
+            if t.cm_partner < 0:
+                base = 8 * t.block - span[0] - 1
+                raise_cost(mono, span, lambda line, column: int(gc[line, column + base]), 1, noise)
+    return color, mono
+
+
+def chains_fit(values):
+    """Whether both pixel chains of these gradients fit the pixel range, whatever the rounding."""
+    return all(np.ptp(np.concatenate([[0], np.cumsum(4 * values[chain::2])])) + 12 <= CEILING - FLOOR for chain in (0, 1))
+
+
+def set_gradients(image, line, span, values, noise):
+    """Rewrite the pixels of span on one line so that the columns inside it take the given gradients."""
+    first, last = span
+    for chain in (0, 1):
+        steps = [4 * int(v) + int(noise.uniform(0, 3, (1,))[0]) for v in values[chain::2]]
+        rises = np.concatenate([[0], np.cumsum(steps)])
+        low = FLOOR - int(rises.min())
+        high = CEILING - int(rises.max())
+        if low > high:
+            raise ValueError(f"gradients {values} do not fit the pixel range")
+        start = int(np.clip(image[line, first + chain], low, high))
+        image[line, first + chain:last + 1:2] = start + rises
+
+
+def error_pattern(noise, gradients, total, loud, roaring=()):
+    """Error sizes of one block window, summing to total, with one loud pair on every line.
+
+    Every column of a roaring line gets a large error, so that the line's sum reaches the high bits.
+    """
+    limit = np.minimum(np.abs(gradients) + 120, 230)
+    size = np.zeros((8, 8), dtype=np.int64)
+    for line in range(8):
+        if line in roaring:
+            size[line] = np.minimum(limit[line], noise.uniform(120, 200, (8,)))
+            continue
+        pair = 2 * ((line + int(noise.uniform(0, 3, (1,))[0])) % 4)
+        for column in (pair, pair + 1):
+            size[line, column] = min(int(limit[line, column]), int(noise.uniform(loud[0], loud[1], (1,))[0]))
+    quiet = [line for line in range(8) if line not in roaring]
+    budget = total - int(size[list(roaring)].sum()) if roaring else total
+    if budget < 0:
+        raise ValueError(f"roaring lines alone cost more than {total}")
+    if size[quiet].sum() > budget:
+        size[quiet] = size[quiet] * budget // size[quiet].sum()
+    while size.sum() < total:
+        line, column = int(noise.generator.choice(quiet)), int(noise.uniform(0, 7, (1,))[0])
+        if size[line, column] < limit[line, column]:
+            size[line, column] += 1
+    return size
+
+
+def signed(base, sizes):
+    """Gradients base +- sizes, with the signs that keep each pixel chain of the line in the narrowest range."""
+    values = base.copy()
+    for chain in (0, 1):
+        columns = list(range(chain, len(base), 2))
+        choices = []
+        for column in columns:
+            options = {int(base[column] + sign * sizes[column]) for sign in (1, -1)}
+            options = [value for value in sorted(options) if -128 <= value <= 127]
+            choices.append(options or [int(base[column] - np.sign(base[column]) * sizes[column])])
+        best = min(itertools.product(*choices), key=lambda picked: np.ptp(np.concatenate([[0], np.cumsum(picked)])))
+        values[columns] = best
+    return values
+
+
+def zigzag(noise, low, high):
+    """Eight large gradients whose signs change once or twice along each pixel chain."""
+    patterns = ((1, -1, 1, -1), (-1, 1, -1, 1), (1, -1, -1, 1), (-1, 1, 1, -1))
+    values = np.zeros(8, dtype=np.int64)
+    for chain in (0, 1):
+        signs = patterns[int(noise.uniform(0, 3, (1,))[0])]
+        values[chain::2] = np.array(signs) * noise.uniform(low, high, (4,))
+    return values
+
+
+def color_to_mono_costs(color, mono, block):
+    gc = np.clip(quarters(color), -128, 127)[:, 8 * block:8 * block + 8]
+    gm = np.clip(quarters(mono), -128, 127)
+    return np.array([np.abs(gc - gm[:, max(0, 8 * block - d):8 * block - d + 8]).sum() for d in range(dpe.DEFAULT_RANGE)])
+
+
+def threshold_edges(threshold, loud=(12, 60), loud_lines=0):
+    """Shaping for sensitive_scene: each target's mono windows rewritten so that its cost sits at the threshold.
+
+    The block's color lines given in loud_lines get large gradients, so that differences reach the high bits of
+    the lane sums. Mono columns of block m left of the color-to-mono window get errors of their own.
+    """
+    def shape(noise, color, mono, targets):
+        for t in targets:
+            b, d, m = t.block, t.disparity, t.mono_block
+            block_span = (8 * b - 1, 8 * b + 8)
+            lines = noise.generator.sample(range(8), loud_lines)
+            for line in lines:
+                set_gradients(color, line, block_span, zigzag(noise, 60, 110), noise)
+
+            # texture brought to a value whose threshold product the cost can meet
+            for _ in range(16):
+                total = int(np.abs(np.clip(quarters(color), -128, 127)[:, 8 * b:8 * b + 8]).sum())
+                if (total * threshold + (8 if t.edge == 2 else 0)) % 16 == 0:
+                    break
+                line = int(noise.uniform(0, 7, (1,))[0])
+                value = int(quarters(color[line:line + 1])[0, 8 * b + 7])
+                direction = 1 if value >= 0 else -1
+                if end_room(color, line, block_span, 1, direction):
+                    move_end(color, line, block_span, 1, direction)
+            else:
+                raise ValueError(f"texture of block {b} cannot be brought to the threshold")
+
+            gradients = np.clip(quarters(color), -128, 127)
+            window = gradients[:, 8 * b:8 * b + 8]
+            left = 8 * b - d - 8 * m
+            span = (8 * m - 1, 8 * b - d + 8)
+            base = np.concatenate([gradients[:, 8 * m + d:8 * b], window], axis=1)
+            original = mono[:, span[0]:span[1] + 1].copy()
+            for _ in range(50):
+                sizes = error_pattern(noise, window, (total * threshold + (8 if t.edge == 2 else 0)) // 16, loud, lines[:1])
+                sizes = np.concatenate([noise.uniform(0, 30, (8, left)), sizes], axis=1)
+                values = [signed(base[line], sizes[line]) for line in range(8)]
+                if not all(chains_fit(line_values) for line_values in values):
+                    continue
+                for line in range(8):
+                    set_gradients(mono, line, span, values[line], noise)
+                costs = color_to_mono_costs(color, mono, b)
+                if np.all(np.delete(costs, d) > costs[d] + 8):
+                    break
+                mono[:, span[0]:span[1] + 1] = original
+            else:
+                raise ValueError(f"no error pattern of block {b} fits the pixel range and keeps its match")
+    return shape
+
+
+def target_problems(frame, targets):
+    """Every way in which the band misses the structure its targets were built for."""
+    cost_cm, cost_mc, excluded, texture_sum = dpe.candidate_costs(frame.mono, frame.color)
+    match = dpe.match_band(frame.mono, frame.color, frame.config.threshold)
+    problems = []
+    for t in targets:
+        b, m, d = t.block, t.mono_block, t.disparity
+        name = f"target b={b} d={d}"
+        if match.dcm[b] != d or match.dmc[m] != d:
+            problems.append(f"{name}: dcm {match.dcm[b]}, dmc {match.dmc[m]}")
+            continue
+        if bool(match.valid[b]) != (t.edge != 2):
+            problems.append(f"{name}: valid {bool(match.valid[b])}")
+        for costs, offset, label in ((cost_mc[:, m], t.mc_partner, "mc"), (cost_cm[:, b], t.cm_partner, "cm")):
+            if not offset:
+                continue
+            if label == "mc":
+                costs = np.where(excluded[:, m], dpe.EXCLUDED, costs)
+            wanted = costs[d] + (1 if offset < 0 else 0)
+            if costs[d + offset] != wanted or np.any(np.delete(costs, [d, d + offset]) <= wanted):
+                problems.append(f"{name}: {label} runner-up at {d + offset} costs {costs[d + offset]}, best {costs[d]}")
+        if t.edge:
+            room = int(texture_sum[b]) * frame.config.threshold - 16 * int(match.cost[b])
+            if room != (0 if t.edge == 1 else -8):
+                problems.append(f"{name}: texture x threshold - 16 x cost is {room}")
+    return problems
+
+
+def step_kind(value):
+    return value if -128 <= value <= 127 else int(np.sign(value)) * 200
+
+
+def covering_steps(places, disparity):
+    """Step values for the places, chosen so that each camera sees every value at every word offset and line parity.
+
+    disparity gives the mono column of each world column x as x - disparity[x].
+    """
+    seen = set()
+    values = []
+    for index, (line, column) in enumerate(places):
+        keys = lambda value: {("color", line % 2, column % 10, value), ("mono", line % 2, (column - disparity[column]) % 10, value)}
+        rotated = SATURATING[index % len(SATURATING):] + SATURATING[:index % len(SATURATING)]
+        value = max(rotated, key=lambda value: len(keys(value) - seen))
+        seen |= keys(value)
+        values.append(value)
+    return values
+
+
+def stepped_world(noise, width, regions):
+    """Textured world with a saturating step on every third column, offset by one column on each line."""
+    world = np.clip(texture(noise, 8, width + dpe.MARGIN, 60), FLOOR, CEILING)
+    places = [(line, column) for line in range(8) for column in range(1 + line % 3, width + dpe.MARGIN - 2, 3)]
+    values = covering_steps(places, region_map(1, width + dpe.MARGIN, regions)[0])
+    return gradient_steps(noise, world, places, values, FLOOR, CEILING)
+
+
+def missing_steps(frames):
+    """Saturating step kinds that no valid block of these THRESHOLD 0 frames shows, per camera, line parity and offset."""
+    seen = set()
+    for frame in (frame for frame in frames if frame.config.threshold == 0):
+        match = dpe.match_band(frame.mono, frame.color, frame.config.threshold)
+        for camera, pixels in (("color", frame.color), ("mono", frame.mono)):
+            values = quarters(pixels)
+            for b in np.flatnonzero(match.valid):
+                shift = 0 if camera == "color" else int(match.dcm[b])
+                for line in range(8):
+                    for column in range(8 * b - shift, 8 * b - shift + 8):
+                        seen.add((camera, line % 2, column % 10, step_kind(int(values[line, column]))))
+    wanted = {(camera, parity, offset, step_kind(value)) for camera in ("color", "mono") for parity in (0, 1)
+              for offset in range(10) for value in SATURATING}
+    return sorted(wanted - seen, key=str)
+
+
+def lane_gaps(targets):
+    """Roles that some lane never takes among the targets: winner per kind of target, runner-up per direction."""
+    lanes = LANES_AT_DEFAULT
+    roles = {f"wins with edge {edge}": {t.disparity % lanes for t in targets if t.edge == edge} for edge in (0, 1, 2)}
+    for direction in ("mc", "cm"):
+        roles[f"{direction} runner-up"] = {(t.disparity + getattr(t, f"{direction}_partner")) % lanes
+                                           for t in targets if getattr(t, f"{direction}_partner")}
+    return [(role, sorted(set(range(lanes)) - seen)) for role, seen in roles.items() if seen != set(range(lanes))]
+
+
+def target_check(frame, targets):
+    def check(bands):
+        problems = target_problems(frame, targets)
+        for problem in problems:
+            print(f"{'':14s} {problem}")
+        return not problems
+    return check
 
 
 # CASES
@@ -216,6 +589,19 @@ def sof_midband(noise):
     return Case("sof_midband", [segment], status=[status], valid=(0.4, 0.9))
 
 
+# Winning disparities of the targets. Every lane wins in the exact frames, and every lane sits
+# at the threshold once on each side of it.
+EXACT_TARGETS = [
+    [3, 14, 25, 36, 47, 57, 68, 79, 90, 95, 84, 73],
+    [8, 19, 30, 40, 51, 62, 73, 83, 94, 89, 78, 66],
+    [10, 22, 33, 44, 53, 58, 61, 66, 71, 60, 55, 48],
+]
+EDGE_TARGETS = [
+    ([12, 18, 25, 31, 38, 44, 51, 57, 64, 70, 77, 83], 8, (40, 120), 3),
+    ([6, 14, 19, 27, 32, 36, 45, 49, 70, 77, 95, 88], 12, (40, 120), 3),
+]
+
+
 def arith(noise):
     segment = Segment()
     checks = []
@@ -268,7 +654,46 @@ def arith(noise):
     checks.append(("periodic texture ties at 5", lambda bands: bands[4].match.dcm[20] == 5 and bands[4].match.valid[20]))
     checks.append(("flat blocks valid and invalid", lambda bands: flat_mix(bands[4])))
     checks.append(("block 79 valid at 0 through exclusion", lambda bands: bands[4].match.valid[79] and bands[4].match.dmc[79] == 0))
+
+    # exact matches under THRESHOLD 0 with saturating steps, so a single count flips a block
+    config = dpe.FrameConfig(width=640, threshold=0, gain=1031, offset=-5)
+    regions = [(0, 37), (300, 41)]
+    color, mono = stereo_pair(noise, stepped_world(noise, 640, regions), region_map(8, 640, regions))
+    segment.add(Frame(config, mono, color, None))
+    first_exact = len(segment.frames) - 1
+    lanes = {"mc": set(), "cm": set()}
+    placed = []
+    for disparities in EXACT_TARGETS:
+        config = dpe.FrameConfig(width=640, threshold=0, gain=1031, offset=-5)
+        targets = [Target(d, 17 + 5 * index) for index, d in enumerate(disparities)]
+        placed += targets
+        color, mono = sensitive_scene(noise, 640, targets, lanes, steps=True)
+        frame = Frame(config, mono, color, None)
+        segment.add(frame)
+        checks.append((f"targets of frame {len(segment.frames) - 1}", target_check(frame, targets)))
+
+    checks.append(("saturating steps at every residue, line parity and camera",
+                   lambda bands: not missing_steps(segment.frames[first_exact:])))
+
+    # costs at the threshold, exactly or one count over, with loud lines
+    lanes = {"mc": set(), "cm": set()}
+    for (disparities, threshold, loud, loud_lines), gain, offset in zip(EDGE_TARGETS, (950, 1090), (31, -12)):
+        config = dpe.FrameConfig(width=640, threshold=threshold, gain=gain, offset=offset)
+        targets = [Target(d, 17 + 5 * index, edge=1 + index % 2) for index, d in enumerate(disparities)]
+        placed += targets
+        shape = threshold_edges(threshold, loud, loud_lines)
+        color, mono = sensitive_scene(noise, 640, targets, lanes, shaped=shape, prefer_below=None)
+        frame = Frame(config, mono, color, None)
+        segment.add(frame)
+        checks.append((f"targets of frame {len(segment.frames) - 1}", target_check(frame, targets)))
+    checks.append(("every lane wins at THRESHOLD 0 and at each side of the threshold, and is a runner-up both ways",
+                   lambda bands: lane_gaps(placed) == []))
+    checks.append(("valid blocks at every mono word offset", lambda bands: word_offsets(bands) == set(range(10))))
     return Case("arith", [segment], status=[0], valid=(0.3, 0.95), checks=checks)
+
+
+def word_offsets(bands):
+    return {int(8 * b - band.match.dcm[b]) % 10 for band in bands for b in np.flatnonzero(band.match.valid)}
 
 
 def left_valid(band, disparity, count):

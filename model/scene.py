@@ -37,6 +37,23 @@ def periodic(noise, lines, width, period, low=100, high=900):
     return np.tile(tile, (1, width // period + 1))[:, :width]
 
 
+def quarters(pixels):
+    """Gradients before saturation, with the edge rule."""
+    padded = np.pad(np.asarray(pixels, dtype=np.int64), ((0, 0), (1, 1)), mode="edge")
+    return (padded[:, 2:] - padded[:, :-2]) >> 2
+
+
+def gradient_steps(noise, image, places, values, low=40, high=983):
+    """Set the pixels either side of each (line, column) so that its gradient before saturation is the value."""
+    stepped = image.copy()
+    for (line, column), value in zip(places, values):
+        rise = 4 * int(value) + int(noise.uniform(0, 3, (1,))[0])
+        start = int(noise.uniform(low - min(rise, 0), high - max(rise, 0), (1,))[0])
+        stepped[line, column - 1] = start
+        stepped[line, column + 1] = start + rise
+    return stepped
+
+
 def word_spikes(image, height=300):
     """Spike the last pixel of every word on even lines and the first on odd lines."""
     spiked = image.copy()
