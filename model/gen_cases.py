@@ -261,16 +261,17 @@ def set_gradients(image, line, span, values, noise):
         image[line, first + chain:last + 1:2] = start + rises
 
 
-def error_pattern(noise, gradients, total, loud, roaring=()):
+def error_pattern(noise, gradients, total, loud, roaring=(), banded=False):
     """Error sizes of one block window, summing to total, with one loud pair on every line.
 
-    Every column of a roaring line gets a large error, so that the line's sum reaches the high bits.
+    Every column of a roaring line gets a large error, so that the line's sum reaches the high bits, and
+    with banded the sizes come from four bands, so that pair sums set and clear bits 7 and 8 in turn.
     """
     limit = np.minimum(np.abs(gradients) + 120, 230)
     size = np.zeros((8, 8), dtype=np.int64)
     for line in range(8):
         if line in roaring:
-            size[line] = np.minimum(limit[line], noise.uniform(120, 200, (8,)))
+            size[line] = np.minimum(limit[line], roar(noise, 8, banded))
             continue
         pair = 2 * ((line + int(noise.uniform(0, 3, (1,))[0])) % 4)
         for column in (pair, pair + 1):
@@ -286,6 +287,13 @@ def error_pattern(noise, gradients, total, loud, roaring=()):
         if size[line, column] < limit[line, column]:
             size[line, column] += 1
     return size
+
+
+def roar(noise, count, banded):
+    if not banded:
+        return noise.uniform(120, 200, (count,))
+    bands = ((64, 72), (90, 100), (125, 135), (180, 195))
+    return np.array([int(noise.uniform(*bands[int(noise.uniform(0, 3, (1,))[0])], (1,))[0]) for _ in range(count)])
 
 
 def signed(base, sizes):
@@ -319,7 +327,7 @@ def color_to_mono_costs(color, mono, block):
     return np.array([np.abs(gc - gm[:, max(0, 8 * block - d):8 * block - d + 8]).sum() for d in range(dpe.DEFAULT_RANGE)])
 
 
-def threshold_edges(threshold, loud=(12, 60), loud_lines=0):
+def threshold_edges(threshold, loud, loud_lines, banded):
     """Shaping for sensitive_scene: each target's mono windows rewritten so that its cost sits at the threshold.
 
     The block's color lines given in loud_lines get large gradients, so that differences reach the high bits of
@@ -352,9 +360,13 @@ def threshold_edges(threshold, loud=(12, 60), loud_lines=0):
             span = (8 * m - 1, 8 * b - d + 8)
             base = np.concatenate([gradients[:, 8 * m + d:8 * b], window], axis=1)
             original = mono[:, span[0]:span[1] + 1].copy()
-            for _ in range(50):
-                sizes = error_pattern(noise, window, (total * threshold + (8 if t.edge == 2 else 0)) // 16, loud, lines[:1])
-                sizes = np.concatenate([noise.uniform(0, 30, (8, left)), sizes], axis=1)
+            for _ in range(100):
+                total_cost = (total * threshold + (8 if t.edge == 2 else 0)) // 16
+                sizes = error_pattern(noise, window, total_cost, loud, lines[:1], banded)
+                ahead_sizes = noise.uniform(0, 30, (8, left))
+                for line in lines[:1]:
+                    ahead_sizes[line] = np.minimum(np.abs(base[line, :left]) + 120, roar(noise, left, True))
+                sizes = np.concatenate([ahead_sizes, sizes], axis=1)
                 values = [signed(base[line], sizes[line]) for line in range(8)]
                 if not all(chains_fit(line_values) for line_values in values):
                     continue
@@ -504,10 +516,15 @@ def reset_reg(noise):
 
 
 def backpressure(noise):
-    config = dpe.FrameConfig(width=256, threshold=16, gain=1024, offset=0)
-    color, mono, disparity = scene(noise, 256, [[(0, 24)], [(0, 24), (150, -1), (190, 24)], [(0, 24)]], quiet=[(200, 230, 2)])
+    # one band per frame with new registers in each, so that a band held at the output meets the next one's values
     segment = Segment()
-    segment.add(Frame(config, mono, color, disparity))
+    for config, regions in (
+        (dpe.FrameConfig(width=256, threshold=16, gain=1024, offset=0), [(0, 24)]),
+        (dpe.FrameConfig(width=256, threshold=20, gain=1130, offset=-41), [(0, 24), (150, -1), (190, 24)]),
+        (dpe.FrameConfig(width=256, threshold=12, gain=917, offset=37), [(0, 24)]),
+    ):
+        color, mono, disparity = scene(noise, 256, [regions], quiet=[(200, 230, 2)])
+        segment.add(Frame(config, mono, color, disparity))
     return Case("backpressure", [segment], status=[0], valid=(0.5, 0.95))
 
 
@@ -590,15 +607,18 @@ def sof_midband(noise):
 
 
 # Winning disparities of the targets. Every lane wins in the exact frames, and every lane sits
-# at the threshold once on each side of it.
+# on each side of the threshold with either kind of roaring line. The threshold frames come in
+# pairs whose runner-ups are spread over the lanes together.
 EXACT_TARGETS = [
     [3, 14, 25, 36, 47, 57, 68, 79, 90, 95, 84, 73],
     [8, 19, 30, 40, 51, 62, 73, 83, 94, 89, 78, 66],
     [10, 22, 33, 44, 53, 58, 61, 66, 71, 60, 55, 48],
 ]
 EDGE_TARGETS = [
-    ([12, 18, 25, 31, 38, 44, 51, 57, 64, 70, 77, 83], 8, (40, 120), 3),
-    ([6, 14, 19, 27, 32, 36, 45, 49, 70, 77, 95, 88], 12, (40, 120), 3),
+    ([12, 18, 25, 31, 38, 44, 51, 57, 64, 70, 77, 83], 8, True),
+    ([6, 14, 19, 27, 32, 36, 45, 49, 70, 77, 95, 88], 12, False),
+    ([12, 18, 25, 31, 38, 44, 51, 57, 64, 70, 77, 83], 8, False),
+    ([6, 14, 19, 27, 32, 36, 45, 49, 70, 77, 95, 88], 12, True),
 ]
 
 
@@ -676,12 +696,13 @@ def arith(noise):
                    lambda bands: not missing_steps(segment.frames[first_exact:])))
 
     # costs at the threshold, exactly or one count over, with loud lines
-    lanes = {"mc": set(), "cm": set()}
-    for (disparities, threshold, loud, loud_lines), gain, offset in zip(EDGE_TARGETS, (950, 1090), (31, -12)):
-        config = dpe.FrameConfig(width=640, threshold=threshold, gain=gain, offset=offset)
+    for number, (disparities, threshold, banded) in enumerate(EDGE_TARGETS):
+        if number % 2 == 0:
+            lanes = {"mc": set(), "cm": set()}
+        config = dpe.FrameConfig(width=640, threshold=threshold, gain=950 + 47 * number, offset=31 - 15 * number)
         targets = [Target(d, 17 + 5 * index, edge=1 + index % 2) for index, d in enumerate(disparities)]
         placed += targets
-        shape = threshold_edges(threshold, loud, loud_lines)
+        shape = threshold_edges(threshold, (40, 120), 3, banded)
         color, mono = sensitive_scene(noise, 640, targets, lanes, shaped=shape, prefer_below=None)
         frame = Frame(config, mono, color, None)
         segment.add(frame)

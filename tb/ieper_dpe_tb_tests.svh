@@ -360,8 +360,12 @@ task automatic test_axil();
   write_read(ADDR_STRIPE_WIDTH, 32'h0000_0300, 4'h2);
   write_read(ADDR_STATUS, 32'h3F, 4'hF);
 
-  // unmapped writes change nothing
-  foreach (UNMAPPED[i]) axil_write_check(UNMAPPED[i], 32'hFFFF_FFFF, 4'hF);
+  // unmapped writes change nothing, also when the address is held for its data or comes last
+  foreach (UNMAPPED[i]) begin
+    axil_write_check(UNMAPPED[i], 32'hFFFF_FFFF, 4'hF);
+    axil_write(UNMAPPED[i], 32'hFFFF_FFFF, 4'hF, 0, 2, 0, first_resp);
+    axil_write(UNMAPPED[i], 32'hFFFF_FFFF, 4'hF, 2, 0, 0, first_resp);
+  end
   check_all_registers();
 
   // rejected widths
