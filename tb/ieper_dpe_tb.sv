@@ -300,10 +300,15 @@ module ieper_dpe_tb;
         end
         if (gap_percent > 0 && $urandom_range(99) < gap_percent) offer = 1'b0;
         cam_valid[c] <= offer;
+        // Sideband bits carry noise while TVALID is low, since they mean nothing then.
         if (offer) begin
           cam_data[c] <= {6'($urandom), word[9:0]};
           cam_user[c] <= word[11];
           cam_last[c] <= word[10];
+        end else begin
+          cam_data[c] <= 16'($urandom);
+          cam_user[c] <= 1'($urandom);
+          cam_last[c] <= 1'($urandom);
         end
       end
     end
