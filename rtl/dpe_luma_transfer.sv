@@ -507,9 +507,17 @@ module dpe_luma_transfer #(
       m_tvalid <= 1'b0;
   end
 
+  // TUSER and TLAST are reset so that no control output is unknown after reset; the data is not.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      {m_tuser, m_tlast} <= 2'b00;
+    else if (fifo_pop)
+      {m_tuser, m_tlast} <= fifo_q[fifo_rd_ptr_q][12:11];
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_pop)
-      {m_tuser, m_tlast, m_tdata[10:0]} <= fifo_q[fifo_rd_ptr_q];
+      m_tdata[10:0] <= fifo_q[fifo_rd_ptr_q][10:0];
   end
 
   assign m_tdata[15:11] = 5'd0;

@@ -148,7 +148,9 @@ module dpe_regs (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (write)
+    if (!reg_rst_n)
+      s_axil_bresp <= RESP_OKAY;
+    else if (write)
       s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
   end
 
@@ -185,10 +187,15 @@ module dpe_regs (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (ar_take) begin
+    if (ar_take)
       s_axil_rdata <= read_data;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      s_axil_rresp <= RESP_OKAY;
+    else if (ar_take)
       s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-    end
   end
 
   // STATUS

@@ -62,10 +62,13 @@ def trace_chain(instances, driving, index):
     return flops, inversions
 
 
+# PATTERN
+# After the marker and the chain number comes 0011 repeated, which gives every flop all four transitions
+# at half the toggling of 0101, and toggling sets the simulation time.
 def chain_bits(index, cycles):
     bits = MARKER + [(index >> shift) & 1 for shift in range(4, -1, -1)]
     while len(bits) < cycles:
-        bits.append(len(bits) & 1)
+        bits.append((len(bits) >> 1) & 1)
     return bits[:cycles]
 
 

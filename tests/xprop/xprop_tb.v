@@ -4,7 +4,7 @@ module xprop_tb;
 
   localparam integer RESET_CYCLES = 8;    // reg_clk cycles with both resets low
   localparam integer CHECK_CYCLES = 200;  // core_clk cycles, so 100 of reg_clk
-  localparam integer SIGNALS = 13;
+  localparam integer SIGNALS = 12;
 
   reg core_clk = 1'b0;
   reg reg_clk = 1'b0;
@@ -96,7 +96,6 @@ module xprop_tb;
   assign unknown[9] = ^s_axil_arready === 1'bx;
   assign unknown[10] = ^s_axil_rvalid === 1'bx;
   assign unknown[11] = ^s_axil_rresp === 1'bx;
-  assign unknown[12] = ^scan_out === 1'bx;
 
   function [8*16-1:0] name;
     input integer index;
@@ -112,8 +111,7 @@ module xprop_tb;
       8: name = "s_axil_bresp";
       9: name = "s_axil_arready";
       10: name = "s_axil_rvalid";
-      11: name = "s_axil_rresp";
-      default: name = "scan_out";
+      default: name = "s_axil_rresp";
     endcase
   endfunction
 
@@ -162,6 +160,10 @@ module xprop_tb;
     end
     if (^m_luma_tdata === 1'bx) begin
       $display("xprop: note m_luma_tdata is %b at the end, which is allowed while m_luma_tvalid is low", m_luma_tdata);
+    end
+    // A scan output carries the last flop of its chain, a data flop, so it is only defined in shift mode.
+    if (^scan_out === 1'bx) begin
+      $display("xprop: note scan_out is %b at the end, which is allowed outside shift mode", scan_out);
     end
     if (^s_axil_rdata === 1'bx) begin
       $display("xprop: note s_axil_rdata is %h at the end, which is allowed while s_axil_rvalid is low", s_axil_rdata);
