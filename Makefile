@@ -32,27 +32,27 @@ $(BUILD)/logs:
 $(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/config | $(BUILD)/logs
 	TMPDIR=/tmp $(TIMED) yosys -q -c flow/synth.tcl -l $(BUILD)/logs/1_synth.log
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FUNC) $(COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FUNC) $(COMMON) | $(BUILD)/logs
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON) | $(BUILD)/logs
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 
-$(BUILD)/4_slices.odb: $(BUILD)/3_pdn.odb flow/place_slices.tcl $(COMMON)
+$(BUILD)/4_slices.odb: $(BUILD)/3_pdn.odb flow/place_slices.tcl $(COMMON) | $(BUILD)/logs
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/4_slices.log flow/place_slices.tcl
 
-$(BUILD)/5_gpl.odb: $(BUILD)/4_slices.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON)
+$(BUILD)/5_gpl.odb: $(BUILD)/4_slices.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON) | $(BUILD)/logs
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/5_gpl.log flow/global_place.tcl
 
-$(BUILD)/6_repair.odb: $(BUILD)/5_gpl.odb flow/repair.tcl $(COMMON)
+$(BUILD)/6_repair.odb: $(BUILD)/5_gpl.odb flow/repair.tcl $(COMMON) | $(BUILD)/logs
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/6_repair.log flow/repair.tcl
 
-$(BUILD)/7_dpl.odb: $(BUILD)/6_repair.odb flow/detail_place.tcl flow/report_mode.tcl $(SDC_SHIFT) $(COMMON)
+$(BUILD)/7_dpl.odb: $(BUILD)/6_repair.odb flow/detail_place.tcl flow/report_mode.tcl $(SDC_SHIFT) $(COMMON) | $(BUILD)/logs
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/7_dpl.log flow/detail_place.tcl
 	MODE=func $(OPENROAD) -log $(BUILD)/logs/7_func.log flow/report_mode.tcl
 	MODE=shift $(OPENROAD) -log $(BUILD)/logs/7_shift.log flow/report_mode.tcl
 
-$(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl flow/image.py
+$(BUILD)/%.png: $(BUILD)/%.odb flow/image.tcl flow/image.py | $(BUILD)/logs
 	IMAGE_STAGE=$* $(OPENROAD) -log $(BUILD)/logs/$*_image.log flow/image.tcl
 	klayout -zz -rd boxes=$(BUILD)/$*.boxes -rd picture=$@ -r flow/image.py
 
@@ -62,8 +62,72 @@ route-estimate: $(BUILD)/7_dpl.odb flow/route_estimate.tcl
 clean-flow:
 	rm -rf $(BUILD)/[1-9]_* $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan.chains
 
-# BENCH
+# BACK END AND GATE-LEVEL CHECKS
+include flow/back_end.mk
+CHECK_DESIGN ?= $(BUILD)/7_dpl.odb
+include flow/checks.mk
 
-# CASES
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/7_dpl.odb flow/check_floorplan.tcl
+	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DB=$(BUILD)/7_dpl.odb $(OPENROAD) -log $(BUILD)/logs/check_placed.log flow/check_floorplan.tcl
+
+# BENCH
+BENCH_BUILD := build/bench
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ':') for run in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench
+bench: | $(BENCH_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module ieper_dpe_tb -Itb --Mdir $(BENCH_BUILD)/obj $(RTL_FILES) tb/models/*.v tb/ieper_dpe_tb.sv > $(BENCH_BUILD)/build.log
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ':' ' '); \
+	  $(BENCH_BUILD)/obj/Vieper_dpe_tb $$args +period_ns=0.8333 > $(BENCH_BUILD)/run.log 2>&1; \
+	  if [ "$$(grep -c 'BENCH FAIL' $(BENCH_BUILD)/run.log)" = 0 ] && grep -q '^BENCH PASS' $(BENCH_BUILD)/run.log; then echo "pass $$args"; else echo "FAIL $$args"; tail -n 5 $(BENCH_BUILD)/run.log; failed=1; fi; \
+	done; exit $$failed
+
+$(BENCH_BUILD):
+	mkdir -p $@
+
+# MODEL AND CASES
+.PHONY: cases check-model
+cases:
+	python3 -m model.gen_cases
+
+check-model:
+	python3 -m model.selftest
+	python3 -m model.gen_cases --check
+	python3 -m model.schedule
+	! python3 -m model.schedule --unsafe > /dev/null
 
 # SIGNOFF
+SIGNOFF_CONFIG := signoff/ieper_dpe.toml
+
+.PHONY: signoff signoff-function signoff-early
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+signoff-early: $(BUILD)/7_dpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_dpl.odb -j 4 --out build/signoff/early
+
+# The whole sign-off: every stage to GDS from this checkout, the command, then the project's own checks.
+signoff: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ieper_dpe; \
+	verdict=$$?; \
+	$(MAKE) check-floorplan scan-sim xprop CHECK_DESIGN=$(BUILD)/final.odb || verdict=1; \
+	exit $$verdict
+
+# CI
+# The function checks and the flow to detailed placement run side by side.
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) check-model
+	$(MAKE) signoff-function
+
+ci-flow:
+	$(MAKE) $(BUILD)/7_dpl.odb
+	$(MAKE) check-floorplan
+	$(MAKE) signoff-early

@@ -6,7 +6,12 @@ rectified luma from the mono and the color camera in vertical stripes, finds
 one disparity per 8x8 block in both directions, checks each match both ways,
 and replaces color luma with gain-corrected mono luma wherever the match holds.
 It is one flat hard macro, ``ieper_dpe``, in ASAP7 at 1.2 GHz, with eight
-256x128 SRAMs.
+256x128 SRAMs and a disparity range of 96.
+
+The planned size was about 50,000 placed cells. The first synthesis counted
+93,695 cells at a range of 96 and 109,396 at 128 (run r01), so the range was
+set to 96, the accepted value nearest the plan, and the planned size is
+corrected to about 93,000 placed cells (run r02).
 
 This document is the specification that the reference model, the RTL and the
 testbench are written from. The ports, registers and handshake rules are in
@@ -314,3 +319,44 @@ disparity. The schedule checker (``model/schedule.py``) asserts this, the
 bank slots and the five-edge path cycle by cycle for every disparity, and
 fails on the unsafe schedule that starts consumption one cycle after the
 first word lands.
+
+Floorplan
+---------
+
+The outline is derived from the measured cell area, at 56% starting
+utilization and a 1.5:1 core with the long edge horizontal. At the first
+placement run at DISPARITY_RANGE 96 (run r02):
+
+=====================================  =============
+item                                   value
+=====================================  =============
+standard cells after synthesis, scan   13,057 um2
+eight SRAMs (16.72 x 84 um)            11,236 um2
+core at 56% (24,293 / 0.56)            43,381 um2
+core                                   255.3 x 170.1 um
+die (2.16 um pin margin each side)     259.6 x 174.4 um
+=====================================  =============
+
+This outline is not frozen yet: it joins the limits at RTL freeze, from the
+area measured then.
+
+- The eight SRAMs stand upright in one row on the south core edge, the four
+  mono banks on the west half and the four color banks on the east half.
+  Their pins are all on one vertical edge, so each pair is placed facing
+  (the west one mirrored, MY, the east one R0) around a 12 um channel that
+  holds the bank registers. Pairs are 8 um apart.
+- The row buffers sit above the banks of their camera. The color-to-mono
+  array sits above the mono banks, because its window comes from mono, and
+  the mono-to-color array above the color banks. The 64-bit target crosses
+  between the arrays.
+- The lane registers are placed by script in bit-slice columns, one column
+  group per lane, the lane input register at the bottom and the accumulator
+  ring at the top, and fixed; the rest of the logic is placed around them.
+- Cross-check, sequencer and luma transfer take the east strip next to the
+  output pins.
+- Pins: the pixel inputs on the west edge, the luma output on the east edge,
+  the register interface, ``reg_rst_n`` and the scan ports on the north edge,
+  and both clocks at the middle of the north edge.
+- Signals route on M2 to M7. The grid has M1 and M2 rails, M5, M6 and M7
+  straps, and an M8 and M9 mesh that carries the supply pins; the SRAMs' M4
+  supply pins are strapped on M5.

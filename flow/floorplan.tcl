@@ -157,7 +157,9 @@ proc port_names {patterns} {
   return $names
 }
 
+# Stream pins stay above the SRAMs, in the upper part of their edge that STREAM_PIN_SPAN gives.
 set pin_floor [expr {$core_lly + $sram_height + 2.0}]
+set pin_floor [expr {$die_height - $::env(STREAM_PIN_SPAN) * ($die_height - $pin_floor)}]
 set west_ports {s_mono_* s_color_*}
 if {$::env(CORE_RESET_EDGE) eq "west"} {
   lappend west_ports core_rst_n

@@ -135,7 +135,7 @@ foreach entry $chains {
   set parity [expr {[llength $flops] % 2 ? "odd" : "even"}]
   puts $listing "chain $index $clock scan_in\[$index\] scan_out\[$index\] length [llength $flops] inversions [llength $flops] parity $parity"
   foreach inst $flops {
-    puts $listing "  [$inst getName]"
+    puts $listing "  [string map {\\ {}} [$inst getName]]"
   }
   puts "scan stitch: chain $index on $clock, [llength $flops] flops, $parity inversions"
   incr index

@@ -63,7 +63,8 @@ close $file
 abc -script $::env(SYNTH_ABC_SCRIPT) {*}$lib_args {*}$dont_use -constr $constr -D $::env(SYNTH_ABC_PERIOD)
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
+# One tie cell per constant pin, so that none has to drive a net across the die.
+hilomap -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
 insbuf -buf BUFx2_ASAP7_75t_$vt A Y
 
 # CHECK AND WRITE

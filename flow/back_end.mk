@@ -1,0 +1,30 @@
+# BACK END
+include flow/back_end.config
+
+BACK_END = flow/common.tcl flow/back_end.tcl flow/config flow/back_end.config
+
+.PHONY: cts grt route finish gds clean-back-end
+
+cts: $(BUILD)/8_cts.odb
+grt: $(BUILD)/9_grt.odb
+route: $(BUILD)/10_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/8_cts.odb: $(BUILD)/7_dpl.odb flow/cts.tcl $(SDC_FUNC) $(BACK_END) | $(BUILD)/logs
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/8_cts.log flow/cts.tcl
+
+$(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb flow/global_route.tcl $(BACK_END)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/9_grt.log flow/global_route.tcl
+
+$(BUILD)/10_route.odb: $(BUILD)/9_grt.odb flow/detail_route.tcl $(BACK_END)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/10_route.odb flow/finish.tcl $(SDC_SHIFT) $(BACK_END)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(TIMED) klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -rd top=$(DESIGN) -rd platform=$(PLATFORM_DIR) -r flow/gds.py
+
+clean-back-end:
+	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/final.* $(BUILD)/final_*
