@@ -9,7 +9,8 @@ complete: its report ends after its fourth fault (R9 to R11 and the flop
 recount), so the budgets that it did not reach were not reviewed.
 
 A second reading of the plan added R12 to R16. Each was turned into a directed
-test or an assertion and run on the design as it stands.
+test or an assertion and run on the design as it stands. R17 was found by the
+first placement run.
 
 Faults and fixes
 ----------------
@@ -145,3 +146,11 @@ Faults and fixes
      - Consumption starts eight cycles after the first word lands; the
        output latency and the mono queue follow from that schedule.
      - schedule checker (consumption delay; it fails with a delay of 1)
+   * - R17
+     - ``core_rst_n`` on the west edge, as planned, gates ``m_luma_tvalid``
+       on the east edge without a register: 250 ps input and 375 ps output
+       delay leave 183 ps, and the wire across the die takes 175 ps of it.
+     - medium
+     - ``core_rst_n`` moves to the middle of the north edge beside the
+       clocks, and the stream pins to the upper part of their edges.
+     - placement run records r02 (-40 ps from the west) and r03

@@ -121,8 +121,10 @@ offset  name          bits    reset    description
 0x10    STATUS        5:0     0        sticky flags, write 1 to clear
 ======  ============  ======  =======  =================================================
 
-Bits that a register does not have read as zero. WSTRB selects the bytes
-written; a byte with its strobe low keeps its value.
+Bits that a register does not have read as zero and ignore writes. WSTRB
+selects the bytes written; a byte with its strobe low keeps its value. The
+STRIPE_WIDTH check applies to bits 9:0 after the strobes have merged the
+written bytes with the old value.
 
 STATUS bits:
 
@@ -137,9 +139,12 @@ bit  name              set when
 5    WIDTH_REJECT      a write to STRIPE_WIDTH was ignored
 ===  ================  ============================================================
 
-Status events are recorded on ``core_clk`` (WIDTH_REJECT on ``reg_clk``). A
-status read returns every event up to the reg_clk edge before the read; an
-event at the same edge as a clearing write stays set.
+Status events are recorded on ``core_clk`` (WIDTH_REJECT on ``reg_clk``) and
+move to STATUS at the next ``reg_clk`` edge. A read at a ``reg_clk`` edge
+returns the events before that edge. A clearing write at an edge also clears
+the events waiting to move; an event at that same edge stays set. Either
+reset clears all six bits, and a register reset also drops the events that
+came before it.
 
 Where requests meet
 -------------------

@@ -354,9 +354,13 @@ area measured then.
   ring at the top, and fixed; the rest of the logic is placed around them.
 - Cross-check, sequencer and luma transfer take the east strip next to the
   output pins.
-- Pins: the pixel inputs on the west edge, the luma output on the east edge,
-  the register interface, ``reg_rst_n`` and the scan ports on the north edge,
-  and both clocks at the middle of the north edge.
+- Pins: the pixel inputs on the west edge and the luma output on the east
+  edge, both in the upper 35% of their edge, above the SRAMs; the register
+  interface, ``reg_rst_n`` and the scan ports on the north edge; both clocks
+  and ``core_rst_n`` at the middle of the north edge. ``core_rst_n`` gates
+  the stream readies on the west edge and the output valid on the east edge
+  without a register, within 833 - 250 - 375 - 25 = 183 ps, which a pin on
+  the west edge missed by 40 ps (run r02).
 - Signals route on M2 to M7. The grid has M1 and M2 rails, M5, M6 and M7
   straps, and an M8 and M9 mesh that carries the supply pins; the SRAMs' M4
   supply pins are strapped on M5.

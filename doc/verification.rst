@@ -69,7 +69,7 @@ run                 drives                                                      
                     its data not sent, a new write in the first cycle after          defaults restored, frame 1 written again, frames in flight exact
 ``backpressure``    25% random input gaps, output hold-off redrawn every 256         output exact under input stalls
                     cycles from 50, 80, 90 and 100%
-``skew``            color 8 cycles behind mono, then mono 12 x W cycles behind       no stall at 8 cycles, exact output in both
+``skew``            color 32 cycles behind mono, then mono 12 x W cycles behind      no stall at 32 cycles, exact output in both
 ``regs_midframe``   new THRESHOLD, GAIN and OFFSET written in mid-frame              each frame uses its captured values
 ``width_change``    W = 640 then W = 136                                             measured stall against 16 x W1 on each input
 ``line_errors``     early, missing and extra TLAST                                   STATUS line-error bits
@@ -94,7 +94,8 @@ Results
 -------
 
 All twelve runs pass on the current RTL, with DISPARITY_RANGE = 96. Together
-they take about 4 s of wall time.
+they take about 5 s of processor time (``make bench``, commit of this
+note).
 
 ==================  ==============  =======  ============  =============
 run                 beats checked   cycles   mono stalls   color stalls
@@ -102,15 +103,15 @@ run                 beats checked   cycles   mono stalls   color stalls
 ``workload``        16,384          35,918   0             0
 ``reset_core``      4,096           17,956   0             0
 ``reset_reg``       4,096           14,414   0             0
-``backpressure``    3,072           22,600   2,945         2,746
-``skew``            12,288          39,812   0             3,800
+``backpressure``    3,072           23,250   3,098         2,254
+``skew``            12,288          39,836   0             3,800
 ``regs_midframe``   4,096           14,414   0             0
 ``width_change``    8,384           27,936   6,990         7,000
 ``line_errors``     1,152           8,078    0             0
 ``sof_midband``     704             17,336   742           249
-``arith``           12,416          32,974   0             0
-``axil``            0               2,298    0             0
-``frames_ahead``    12,416          34,606   1,593         0
+``arith``           45,184          73,934   0             0
+``axil``            0               2,436    0             0
+``frames_ahead``    45,184          75,566   1,593         0
 ==================  ==============  =======  ============  =============
 
 ``workload`` gives ``FIGURE pixels_per_cycle 1.0000``. The width change stall
@@ -132,22 +133,43 @@ From the repository root::
 ``+seed=N`` seeds the random pacing, ``+case_dir=DIR`` reads another case
 folder and ``+skew_small=N`` changes the short skew.
 
+Function checks of the sign-off command
+---------------------------------------
+
+``signoff run signoff/ieper_dpe.toml --only lock,design,bench,coverage,mutants``
+passes lock, design, bench and coverage. The mutant check first caught 25 of
+30 (bar 26). The survivors were answered with sharper cases (exact matches
+at threshold 0, runner-ups one count away at every lane, costs exactly on
+the threshold, saturating gradients at every word position, valid blocks at
+every mono word offset, three configurations under backpressure) and with
+noise on the stream sideband while TVALID is low. The score is then 28 of 30
+over all modules and 19 of 20 in control logic, and 27 of 30 with two other
+draws (seeds 3 and 7).
+
+The remaining survivors of the default draw cannot be caught in a zero-delay
+simulation of the RTL:
+
+- an inverted clock on one row-buffer clock gate (positions 96 and 97) loads
+  the same data half a cycle early, and those positions are read only two
+  cycles later;
+- the pixel pick for word offset 0 and pixel 4 from the second word: offsets
+  below 3 fetch a single word, so no second word ever arrives there;
+- (control) a read stream that runs past its last word only fills buffer
+  positions that excluded candidates read.
+
 Open points
 -----------
 
-- The specification names a skew tolerance but gives no number. We use 8
-  cycles for the run that must not stall. The RTL starts to stall at about 36
-  cycles at W = 320 (stall = skew - 36 from 64 cycles on). A stated figure
-  would let the bench test at the bound.
 - Whether a core reset clears WIDTH_REJECT is not stated, so no run depends
   on it.
-- ``scan_out`` is not checked. It is tied low in the RTL but carries chain
-  data in the stitched netlist.
+- ``scan_out`` is not checked by this bench. It is tied low in the RTL and
+  carries chain data in the stitched netlist, which the scan shift
+  simulation checks.
 - A register reset also clears status events from before it. The
   ``reset_reg`` case has none, and a case with such events would need a
   different expectation.
 - STRIPE_WIDTH writes with bits above 9 set are avoided, because the
   interface specification does not say whether those bits take part in the
   range check.
-- The gate-level runs, coverage and mutant checks have not been run on this
-  bench yet.
+- The gate-level runs of the sign-off command (gatesim) have not been run on
+  this bench yet.
