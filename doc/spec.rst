@@ -324,17 +324,17 @@ Floorplan
 ---------
 
 The outline is derived from the measured cell area, at 56% starting
-utilization and a 1.5:1 core with the long edge horizontal. At the first
-placement run at DISPARITY_RANGE 96 (run r02):
+utilization and a 1.5:1 core with the long edge horizontal. At the placement
+run at DISPARITY_RANGE 96 (run r03):
 
 =====================================  =============
 item                                   value
 =====================================  =============
-standard cells after synthesis, scan   13,057 um2
+standard cells after synthesis, scan   13,097 um2
 eight SRAMs (16.72 x 84 um)            11,236 um2
-core at 56% (24,293 / 0.56)            43,381 um2
-core                                   255.3 x 170.1 um
-die (2.16 um pin margin each side)     259.6 x 174.4 um
+core at 56% (24,332 / 0.56)            43,451 um2
+core (on the site grid)                255.3 x 170.6 um
+die (2.16 um pin margin each side)     259.6 x 175.0 um
 =====================================  =============
 
 This outline is not frozen yet: it joins the limits at RTL freeze, from the

@@ -1,3 +1,4 @@
 run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC count,cell area um2,note
 r01,0d81fcb,synthesis,,,,,,22900,"93,695 cells at DISPARITY_RANGE 96; 109,396 at 128"
 r02,a4ff7d4,detailed placement,-40.1,-77.7,-14.0 (before tree),not run,not run,13236,"reset feed-through core_rst_n to m_luma_tvalid"
+r03,6acce9e,detailed placement,-1.9,-1.9,-13.7 (before tree),not run,not run,13228,"core_rst_n at the north middle, stream pins in the upper 35% of their edges"
