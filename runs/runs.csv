@@ -2,3 +2,4 @@ run,commit,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC coun
 r01,0d81fcb,synthesis,,,,,,22900,"93,695 cells at DISPARITY_RANGE 96; 109,396 at 128"
 r02,a4ff7d4,detailed placement,-40.1,-77.7,-14.0 (before tree),not run,not run,13236,"reset feed-through core_rst_n to m_luma_tvalid"
 r03,6acce9e,detailed placement,-1.9,-1.9,-13.7 (before tree),not run,not run,13228,"core_rst_n at the north middle, stream pins in the upper 35% of their edges"
+r04,47cd6e1,global route,-43.6,-5089.3,-15.8,0,not run,14021,"route parasitics; shared target register to lane adders"
