@@ -91,21 +91,24 @@ Faults and fixes
        the bank registers give about 25 ps on the same tree.
      - medium
      - SRAM clock pins taken about 50 ps ahead of the bank registers.
-     - first routed run (hold at FF on SRAM pins, hold buffer count)
+     - clock-tree run record r04 (SRAM clocks 30 to 75 ps ahead, 3,112
+       hold buffers); hold at FF on the SRAM pins with extracted parasitics
+       is judged by the routed run's sign-off
    * - R10
      - Flop recount at 128 disparities gives about 15,600, so the cell count
        is likely above 50,000.
      - medium
      - Size set at the first synthesis from the measured count.
-     - first synthesis run record (cells per unit)
+     - first synthesis run record r01 (cells at each range, flops per
+       unit)
    * - R11
      - ``core_clk`` entering on the west edge puts the east output registers
        and the ``reg_clk`` tree far apart in insertion delay.
      - medium
      - Both clocks enter at the middle of the north edge and share one
        latency target.
-     - clock-tree run record (insertion per clock, hold between the clocks
-       at FF)
+     - clock-tree run record r04 (core_clk 313 ps and reg_clk 317 ps of
+       insertion at SS, 188 and 184 ps at FF)
    * - R12
      - Color is 100 pixels ahead of mono when both are cut and restarted
        with TUSER. Color keeps band 10, mono drops it, and every later band

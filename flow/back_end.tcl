@@ -114,3 +114,22 @@ proc report_corners {stage} {
   report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# PARASITICS
+# One set of extraction rules serves both corners. The SPEF is read for each corner, or the fast one keeps estimates.
+# Should extraction fail, timing falls back to global-route estimates, and the report says so.
+proc extract_corners {stage} {
+  global build
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "$stage: extraction failed ($message), parasitics are global-route estimates"
+    estimate_parasitics -global_routing
+    return estimated
+  }
+  write_spef $build/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+  }
+  puts "$stage: parasitics extracted with [file tail $::env(RCX_RULES)]"
+  return extracted
+}

@@ -4,6 +4,12 @@ load_stage 7_dpl $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# TIE CELLS
+# Synthesis leaves one tie cell for every constant load (91 on tie-low), whose slew is far over the limit.
+# Each load gets a tie cell of its own here, and is legalized with the tree.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of the flops.
 # They are left off the tree and hung on the register tree once it is built.

@@ -13,10 +13,12 @@ if {[catch {global_route -congestion_report_file $build/reports/9_grt.congestion
   fail "global route: $message"
 }
 
-# TIMING REPAIR
-# Routed wires are longer than the placement estimate, so setup is repaired again on global-route parasitics.
+# REPAIR
+# Routed wires are longer than the placement estimate, so slew and timing are repaired again on global-route parasitics.
 estimate_parasitics -global_routing
 report_corners 9_grt_routed
+hold_slvt
+repair_design
 set holds_before [llength [get_cells -quiet hold*]]
 free_slvt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
