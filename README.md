@@ -79,4 +79,18 @@ Build products go to `build/`.
 
 ## Open items
 
-OPEN_ITEMS
+- Not signed off. The routed database, GDS and the first whole sign-off run
+  are the current work; `signoff/pending` lists every check that fails, with
+  its figure.
+- Setup with route parasitics misses by about 44 ps on the broadcast from
+  each array's shared target register to its lanes (run r04). The RTL change
+  that this calls for, a target copy for each group of lanes, is not made
+  yet, so the RTL is not frozen and the outline has not joined the limits.
+- The cell count is about 93,000 placed cells against the planned 50,000
+  (run r01); the specification carries the corrected figure.
+- The make rules rebuild a stage by file dates, not by the content of its
+  inputs.
+- `make signoff` from a clean checkout has not been run to its end.
+- IR drop, power, DRC and LVS have not been measured yet.
+- Flat timing across a hierarchy does not apply: the design is one level, so
+  the level's own timing is its flat timing.
