@@ -121,12 +121,17 @@ proc report_corners {stage} {
 proc extract_corners {stage} {
   global build
   define_process_corner -ext_model_index 0 X
+  file delete $build/$stage.spef
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-    puts "$stage: extraction failed ($message), parasitics are global-route estimates"
+    puts "$stage: extraction failed ($message)"
+  } else {
+    write_spef $build/$stage.spef
+  }
+  if {![file exists $build/$stage.spef]} {
+    puts "$stage: no extracted parasitics, timing below is from global-route estimates"
     estimate_parasitics -global_routing
     return estimated
   }
-  write_spef $build/$stage.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }

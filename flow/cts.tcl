@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # TIE CELLS
-# Synthesis leaves one tie cell for every constant load (91 on tie-low), whose slew is far over the limit.
-# Each load gets a tie cell of its own here, and is legalized with the tree.
+# Synthesis leaves a single tie-low cell for all 91 constant loads, and its slew is far over the limit.
+# Each load gets a tie cell of its own here, legalized with the tree.
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
