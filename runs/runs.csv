@@ -3,3 +3,4 @@ r01,0d81fcb,synthesis,,,,,,22900,"93,695 cells at DISPARITY_RANGE 96; 109,396 at
 r02,a4ff7d4,detailed placement,-40.1,-77.7,-14.0 (before tree),not run,not run,13236,"reset feed-through core_rst_n to m_luma_tvalid"
 r03,6acce9e,detailed placement,-1.9,-1.9,-13.7 (before tree),not run,not run,13228,"core_rst_n at the north middle, stream pins in the upper 35% of their edges"
 r04,47cd6e1,global route,-43.6,-5089.3,-15.8,0,not run,14021,"route parasitics; shared target register to lane adders"
+r05,ebb5716,detailed route (stopped),,,,0,2868 after 3 iterations,14021,"router markers mostly end-of-line on M2; 37.7 GB"
