@@ -12,24 +12,26 @@ eight 256x128 SRAMs and a disparity range of 96.
 Placed layout of run r03: SRAMs grey, lane registers in their slice columns
 orange, other cells blue.
 
-**Status: not signed off.** The design is taken through placement with
-timing nearly met; the clock tree, routing, GDS and the full sign-off run are
-in progress (see "Open items" below). Figures are from commit of this README
-and name the run that made them.
+**Status: not signed off.** The design is placed with timing nearly met
+(run r03), the clock trees are built and the global route has no overflow
+(run r04). The first detailed route did not finish (run r05), so there is
+no final database, GDS or whole sign-off run yet; `signoff/pending` lists
+every check that waits for them. Each figure below names the run that made
+it.
 
 ## Targets and measured results
 
 | target (statement of work) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -1.9 ps after detailed placement, ideal clocks | r03 |
+| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -1.9 ps after detailed placement (ideal clocks), -43.6 ps after global route | r03, r04 |
 | register clock 600 MHz, synchronous to the core clock | timed as a related clock; no synchronizer | r03 |
-| hold at FF, 8 ps uncertainty | -13.7 ps before the clock tree; not yet judged after it | r03 |
+| hold at FF, 8 ps uncertainty | +5.0 ps after the tree with estimated parasitics, -15.8 ps with global-route parasitics | r04 |
 | pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; met at placement | r03 |
 | scan shift at 100 MHz | setup WNS +3,790 ps at placement | r03 |
-| full scan, synchronous reset, clock gating | 16 chains (15 x 1,061-1,062 core_clk flops, 84 reg_clk flops), 241 clock gates; scan shift simulation passes | r03, `make scan-sim` |
+| full scan, synchronous reset, clock gating | 16 chains (15 x 1,061-1,062 core_clk flops, 84 reg_clk flops), 241 clock gates; the scan shift simulation (`make scan-sim`) and the four-state reset check (`make xprop`) pass on the placed database | r03 |
 | 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, 55.9% | r03 |
 | pins: pixels west, luma east, AXI4-Lite north | as targeted; `core_rst_n` and the clocks at the north middle | r03, `make check-floorplan` |
-| signal routing M1 to M7, power M8 and M9 | supply pins on M8/M9, signal pins M4/M5; routing not yet run | r03 |
+| signal routing M1 to M7, power M8 and M9 | supply pins on M8/M9; global route on M2 to M7 without overflow; detailed route unfinished | r04, r05 |
 | SLVT at most 35% of cells | 1 cell (0.0%) at placement | r03 |
 | static IR drop within 3% per rail | not yet measured | - |
 | running minimum in one cycle | one compare and select per cycle (`dpe_sad_array`) | RTL |
@@ -79,9 +81,10 @@ Build products go to `build/`.
 
 ## Open items
 
-- Not signed off. The routed database, GDS and the first whole sign-off run
-  are the current work; `signoff/pending` lists every check that fails, with
-  its figure.
+- Not signed off. The detailed route stopped at 2,868 router markers after
+  three iterations (run r05); the routed database, GDS and the first whole
+  sign-off run are the next work, and `signoff/pending` lists every check
+  that waits for them.
 - Setup with route parasitics misses by about 44 ps on the broadcast from
   each array's shared target register to its lanes (run r04). The RTL change
   that this calls for, a target copy for each group of lanes, is not made
