@@ -157,6 +157,35 @@ simulation of the RTL:
 - (control) a read stream that runs past its last word only fills buffer
   positions that excluded candidates read.
 
+Checks of the project's own
+---------------------------
+
+Each was seen to fail once on a bad input made by a script under
+``tests/faults/`` (first line 'deliberate test bug'), and the same faults
+stand under ``[[fault]]`` in the sign-off configuration, which plants them
+in the final database once it exists.
+
+=======================  ==========================================  =========================================
+check                    what it holds                               seen to fail on
+=======================  ==========================================  =========================================
+``make check-floorplan`` outline, starting utilization, SRAM row     one SRAM turned upright (orientation,
+                         and orientation, keep-outs, pin sides,      channel and halo misses reported)
+                         pin layers, scan chains traced from
+                         ``scan_in`` to ``scan_out``
+``make scan-sim``        every chain shifts a pattern with its       one flop's scan enable tied low
+                         length and inversion (Icarus, placed        (chain 9 reported)
+                         netlist)
+``make xprop``           no control output unknown in the 200        the ``bvalid`` flop fed its own output
+                         cycles after both resets (Icarus,           (three outputs reported)
+                         placed netlist)
+``make check-model``     model against the written formulas, cases   the schedule with consumption one cycle
+                         rebuild exactly, schedule checker           after the first word lands
+=======================  ==========================================  =========================================
+
+On the placed database of run r03 all four pass. The reset check first
+failed on the design itself: TUSER, TLAST, BRESP and RRESP came from
+registers without reset, which were given one.
+
 Open points
 -----------
 
