@@ -5,7 +5,7 @@ load_stage 9_grt $::env(SDC_FUNC)
 
 # ROUTE
 # ASAP7 has no antenna rules, so no antenna repair follows.
-detailed_route -output_drc $build/reports/10_route.drc.rpt -output_maze $build/logs/10_route.maze.log -verbose 1
+detailed_route -output_drc $build/reports/10_route.drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "router violations: $violations"
 if {![design_is_routed]} {
