@@ -68,10 +68,12 @@ CHECK_DESIGN ?= $(BUILD)/7_dpl.odb
 include flow/checks.mk
 
 # FLOORPLAN AND SCAN CHECK
+CHECK_PLACED_DB ?= $(BUILD)/7_dpl.odb
+
 .PHONY: check-floorplan
-check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/7_dpl.odb flow/check_floorplan.tcl
+check-floorplan: $(BUILD)/2_floorplan.odb $(CHECK_PLACED_DB) flow/check_floorplan.tcl
 	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
-	CHECK_STAGE=placed CHECK_DB=$(BUILD)/7_dpl.odb $(OPENROAD) -log $(BUILD)/logs/check_placed.log flow/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DB=$(CHECK_PLACED_DB) $(OPENROAD) -log $(BUILD)/logs/check_placed.log flow/check_floorplan.tcl
 
 # BENCH
 BENCH_BUILD := build/bench
@@ -112,9 +114,9 @@ signoff-early: $(BUILD)/7_dpl.odb
 
 # The whole sign-off: every stage to GDS from this checkout, the command, then the project's own checks.
 signoff: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ieper_dpe; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ieper_dpe $(SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) check-floorplan scan-sim xprop CHECK_DESIGN=$(BUILD)/final.odb || verdict=1; \
+	$(MAKE) -k check-floorplan scan-sim xprop check-final CHECK_DESIGN=$(BUILD)/final.odb CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
 	exit $$verdict
 
 # CI

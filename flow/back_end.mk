@@ -1,13 +1,15 @@
 # BACK END
 include flow/back_end.config
+include flow/eco.config
 
 BACK_END = flow/common.tcl flow/back_end.tcl flow/config flow/back_end.config
 
-.PHONY: cts grt route finish gds clean-back-end
+.PHONY: cts grt route eco finish gds clean-back-end
 
 cts: $(BUILD)/8_cts.odb
 grt: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -20,8 +22,12 @@ $(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb flow/global_route.tcl $(BACK_END)
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb flow/detail_route.tcl $(BACK_END)
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/10_route.odb flow/finish.tcl $(SDC_SHIFT) $(BACK_END)
-	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/11_finish.log flow/finish.tcl
+# The last timing misses are repaired on the routed database, and only the nets that changed are routed again.
+$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb flow/eco.tcl flow/eco.config $(BACK_END)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/11_eco.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/11_eco.odb flow/finish.tcl $(SDC_SHIFT) $(BACK_END)
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/12_finish.log flow/finish.tcl
 
 # KLayout reads the LEF files relative to the DEF's folder, so the technology file is written for the build folder.
 # Without that the GDS loses its vias, with a warning only. The SRAMs have no layout in the platform.
@@ -35,4 +41,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py
 
 clean-back-end:
-	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/final.* $(BUILD)/klayout.lyt
+	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a timing model for each corner, the netlist, the parasitics and the constraints by mode.
+VIEWS := $(BUILD)/views
+export VIEWS
+
+.PHONY: views
+views: $(VIEWS)/ieper_dpe_SS.lib $(VIEWS)/ieper_dpe_FF.lib $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(VIEWS)/ieper_dpe.gds
+	cp $(BUILD)/final.v $(VIEWS)/ieper_dpe.v
+	cp $(BUILD)/final.spef $(VIEWS)/ieper_dpe.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+	ls -l $(VIEWS)
+
+$(VIEWS)/ieper_dpe_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(TIMED) $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl

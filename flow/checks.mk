@@ -10,3 +10,16 @@ scan-sim: $(CHECK_DESIGN) tests/scan/scan_check.py tests/scan/scan_tb.v tests/sc
 
 xprop: $(CHECK_DESIGN) tests/xprop/xprop_check.py tests/xprop/xprop_tb.v tests/scan/gate_netlist.py tests/scan/netlist.tcl
 	python3 tests/xprop/xprop_check.py --design $(CHECK_DESIGN) --build $(CHECK_BUILD)/xprop
+
+# LAYOUT TARGETS
+# Skew is held to a tenth of the core_clk period, and the gap between the clocks' mean insertion to the setup uncertainty.
+CHECK_FINAL_DB ?= $(BUILD)/final.odb
+export LANE_INPUT_PATTERN := *u_lane.ref_q*
+export CLOCK_SKEW_LIMIT := 83
+export CLOCK_GAP_LIMIT := 25
+export SRAM_ADVANCE_TOLERANCE := 20
+
+.PHONY: check-final
+check-final: $(CHECK_FINAL_DB) flow/check_final.tcl
+	CHECK_DB=$(CHECK_FINAL_DB) CHECK_SPEF=$(CHECK_FINAL_DB:.odb=.spef) CHECK_SITES=$(BUILD)/4_slices.sites \
+	  $(OPENROAD) -log $(CHECK_BUILD)/check_final.log flow/check_final.tcl

@@ -1,0 +1,112 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/back_end.tcl
+set ::clock_tree_built 1
+load_stage 10_route $::env(SDC_FUNC)
+
+# PARASITICS
+# The route's extracted parasitics, read for each corner; nets that the repair below changes are estimated again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_route.spef
+}
+report_corners 11_eco_before
+
+# SNAPSHOT
+# Each cell's master and each net's pins are remembered, so that legalization moves only the cells that the
+# repair adds or resizes, and only nets whose pins changed lose their wires.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+global_route -start_incremental
+hold_slvt
+repair_design
+free_slvt
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+hold_slvt
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Cells that are new or resized are free to move; the rest are locked where they were routed.
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [dict size $changed] cells added or resized"
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES
+# A net whose pins changed, or whose cells moved, is routed again; every other wire stays.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/11_eco.congestion.rpt} message]} {
+  fail "incremental global route: $message"
+}
+
+# ROUTE
+detailed_route -output_drc $build/reports/11_eco.drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "router violations: $violations"
+if {![design_is_routed]} {
+  save_stage 11_eco_failed
+  fail "unrouted nets remain"
+}
+if {$violations} {
+  save_stage 11_eco_failed
+  fail "$violations router violations, see $build/reports/11_eco.drc.rpt"
+}
+save_stage 11_eco
+
+# TIMING
+report_cells 11_eco
+extract_corners 11_eco
+report_trees 11_eco
+report_corners 11_eco

@@ -1,0 +1,41 @@
+# One corner a session: with both corners loaded, the fast timing view takes the slow clock-to-output delays.
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach vt {LVT SLVT} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# DESIGN
+read_db $::env(BUILD)/final.odb
+read_spef $::env(BUILD)/final.spef
+
+# CONSTRAINTS
+# The functional SDC without its port drivers, so that the model's arcs do not carry the driving cell's delay twice.
+set sdc [open $::env(SDC_FUNC)]
+set text [read $sdc]
+close $sdc
+set stripped [open $views/func_views.sdc w]
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $stripped $line
+  }
+}
+close $stripped
+set ::clock_tree_built 1
+read_sdc $views/func_views.sdc
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name ieper_dpe_$corner $views/ieper_dpe_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/ieper_dpe.lef
+}
+puts "views: ieper_dpe_$corner.lib written"
