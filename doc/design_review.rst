@@ -85,15 +85,17 @@ Faults and fixes
      - A start of frame in mid-band drops the partial band and sets a
        status bit; a partial band at the end of input waits for the next
        start of frame or reset.
-     - bench run ``sof_midband`` (status checked)
+     - bench run ``sof_midband`` (status checked), which passes in the
+       bench and gate-level checks of the whole sign-off run r06
    * - R9
      - SRAM input hold at FF: the model needs 50 ps plus 8 ps uncertainty,
        the bank registers give about 25 ps on the same tree.
      - medium
      - SRAM clock pins taken about 50 ps ahead of the bank registers.
      - clock-tree run record r04 (SRAM clocks 30 to 75 ps ahead, 3,112
-       hold buffers); hold at FF on the SRAM pins with extracted parasitics
-       is judged by the routed run's sign-off
+       hold buffers); run r06, where hold at FF passes at sign-off with
+       extracted parasitics, SRAM pins included, although three SRAM clocks
+       are only 18 to 21 ps ahead (run r05, an open item)
    * - R10
      - Flop recount at 128 disparities gives about 15,600, so the cell count
        is likely above 50,000.
@@ -108,7 +110,9 @@ Faults and fixes
      - Both clocks enter at the middle of the north edge and share one
        latency target.
      - clock-tree run record r04 (core_clk 313 ps and reg_clk 317 ps of
-       insertion at SS, 188 and 184 ps at FF)
+       insertion at SS, 188 and 184 ps at FF); routed run r05 (296 and
+       308 ps at SS, 180 and 180 ps at FF), and hold between the clocks
+       passes at FF in the sign-off of run r06
    * - R12
      - Color is 100 pixels ahead of mono when both are cut and restarted
        with TUSER. Color keeps band 10, mono drops it, and every later band

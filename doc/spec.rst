@@ -263,6 +263,22 @@ timed as a synchronous path, with the difference of their insertion delays as
 skew. Both enter at the middle of the north edge and both trees are built to
 one latency target.
 
+The trees are held to these targets on the routed layout
+(``flow/check_final.tcl``, ``make check-final``):
+
+=============================================  ====================
+item                                           target
+=============================================  ====================
+skew within a clock, at SS and at FF           at most 83 ps
+core_clk minus reg_clk mean insertion          within 25 ps
+SRAM clock ahead of its bank registers, FF     30 to 70 ps
+=============================================  ====================
+
+The skew bar is a tenth of the core_clk period and the insertion bar is the
+setup uncertainty. The SRAM model needs 50 ps of hold on its inputs, so each
+SRAM clock is taken from the tree about 50 ps ahead of the registers that
+drive it, and 20 ps either side is allowed.
+
 Clock gates (``dpe_clock_gate``, the kit's integrated clock gate) sit in front
 of each lane group, the row buffers and the accumulator rings, enabled by the
 matching schedule, with ``scan_en`` as their test enable. The color-to-mono
@@ -337,8 +353,29 @@ core (on the site grid)                255.3 x 170.6 um
 die (2.16 um pin margin each side)     259.6 x 175.0 um
 =====================================  =============
 
-This outline is not frozen yet: it joins the limits at RTL freeze, from the
-area measured then.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``e138b9c``, the last change under ``rtl/``. The
+first routed layout (run r05) and its ECO (run r06) call for no RTL change:
+the broadcast path that missed by 43.6 ps with global-route parasitics
+(run r04) met timing once extracted, and the remaining misses were repaired
+on the routed database. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+The outline above is the frozen one, and can join the limits as a goal.
+Measured areas at freeze:
+
+=====================================  ==============  ======
+item                                   area            run
+=====================================  ==============  ======
+standard cells after synthesis, scan   13,097 um2      r03
+standard cells routed                  14,021 um2      r05
+standard cells after the ECO           14,051 um2      r06
+eight SRAMs                            11,236 um2      r03
+core (255.312 x 170.640 um)            43,566 um2      r05
+die (259.632 x 174.960 um)             45,425 um2      r05
+=====================================  ==============  ======
 
 - The eight SRAMs stand upright in one row on the south core edge, the four
   mono banks on the west half and the four color banks on the east half.

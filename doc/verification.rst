@@ -163,7 +163,7 @@ Checks of the project's own
 Each was seen to fail once on a bad input made by a script under
 ``tests/faults/`` (first line 'deliberate test bug'), and the same faults
 stand under ``[[fault]]`` in the sign-off configuration, which plants them
-in the final database once it exists.
+in a copy of the final database on every whole sign-off run.
 
 =======================  ==========================================  =========================================
 check                    what it holds                               seen to fail on
@@ -180,11 +180,27 @@ check                    what it holds                               seen to fai
                          placed netlist)
 ``make check-model``     model against the written formulas, cases   the schedule with consumption one cycle
                          rebuild exactly, schedule checker           after the first word lands
+``make check-final``     SLVT at most 35% of logic cells             two of every five cells swapped to SLVT
+(part ``slvt``)                                                      (40.1% reported)
+``make check-final``     slice registers within 1 um of their site   one lane input register moved 2 um
+(part ``slices``)
+``make check-final``     every lane input register is the fourth     one register added in front of a lane
+(part ``path``)          register stage after the SRAM read, so      input register (stage 5 reported)
+                         the bank address reaches it in five edges
+``make check-final``     skew within each clock at most 83 ps, the   one lane register clocked from the port
+(part ``skew``)          two clocks' mean insertion within 25 ps     (skew 331 ps at SS reported)
+``make check-final``     each SRAM clock 30 to 70 ps ahead of its    fails on the design itself (run r05):
+(part ``sram``)          bank registers at FF                        18.1, 21.0 and 21.1 ps on three SRAMs
+``make check-floorplan`` pin sides on the final database             ``m_luma_tvalid`` moved to the west edge
 =======================  ==========================================  =========================================
 
-On the placed database of run r03 all four pass. The reset check first
+On the placed database of run r03 the first four pass. The reset check first
 failed on the design itself: TUSER, TLAST, BRESP and RRESP came from
-registers without reset, which were given one.
+registers without reset, which were given one. On the routed database every
+check passes except the SRAM clock part of ``make check-final``, which stays
+a listed miss until the clock tree step places those taps better. That part
+has no planted fault of its own, since a fault must fail a check that
+passes without it.
 
 Open points
 -----------
@@ -200,5 +216,5 @@ Open points
 - STRIPE_WIDTH writes with bits above 9 set are avoided, because the
   interface specification does not say whether those bits take part in the
   range check.
-- The gate-level runs of the sign-off command (gatesim) have not been run on
-  this bench yet.
+- The gate-level runs of the sign-off command (gatesim) pass on the
+  synthesized and the routed netlist (run r05).

@@ -3,4 +3,5 @@ r01,0d81fcb,synthesis,,,,,,22900,"93,695 cells at DISPARITY_RANGE 96; 109,396 at
 r02,a4ff7d4,detailed placement,-40.1,-77.7,-14.0 (before tree),not run,not run,13236,"reset feed-through core_rst_n to m_luma_tvalid"
 r03,6acce9e,detailed placement,-1.9,-1.9,-13.7 (before tree),not run,not run,13228,"core_rst_n at the north middle, stream pins in the upper 35% of their edges"
 r04,47cd6e1,global route,-43.6,-5089.3,-15.8,0,not run,14021,"route parasitics; shared target register to lane adders"
-r05,ebb5716,detailed route (stopped),,,,0,2868 after 3 iterations,14021,"router markers mostly end-of-line on M2; 37.7 GB"
+r05,ebb5716,detailed route and sign-off,-3.6,-3.6,-7.8,0,0,14021,"route 0 violations after 9 iterations in 10739 s, 38.6 GB; sign-off fails slack only (hold -7.8 ps SS, -6.5 ps FF)"
+r06,5857e95,ECO and whole sign-off,+7.2,0,+2.4,0,0,14051,"361 hold buffers and 840 nets routed again in 9025 s, 40.9 GB; every sign-off check passes but the early_leaf fault text"

@@ -85,7 +85,7 @@ needs = ["build/flow/final.odb", "build/flow/final.spef", "build/flow/4_slices.s
 name = "early_leaf"
 build = "FAULT_IN=build/flow/final.odb FAULT_OUT=build/flow/final.odb openroad -no_init -no_splash -exit tests/faults/early_leaf.tcl"
 command = "make -o build/flow/final.odb check-final CHECK_PARTS=skew"
-says = "skew"
+says = "FAIL core_clk skew"
 needs = ["build/flow/final.odb", "build/flow/final.spef", "build/flow/4_slices.sites"]
 
 [[fault]]
