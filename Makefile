@@ -71,7 +71,8 @@ include flow/checks.mk
 CHECK_PLACED_DB ?= $(BUILD)/7_dpl.odb
 
 .PHONY: check-floorplan
-check-floorplan: $(BUILD)/2_floorplan.odb $(CHECK_PLACED_DB) flow/check_floorplan.tcl
+# The checks judge the databases as they are, so a stale stage is not rebuilt under them, and a missing one fails.
+check-floorplan: flow/check_floorplan.tcl
 	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(CHECK_PLACED_DB) $(OPENROAD) -log $(BUILD)/logs/check_placed.log flow/check_floorplan.tcl
 

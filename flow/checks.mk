@@ -5,10 +5,10 @@ CHECK_BUILD ?= build/checks
 
 .PHONY: scan-sim xprop
 
-scan-sim: $(CHECK_DESIGN) tests/scan/scan_check.py tests/scan/scan_tb.v tests/scan/gate_netlist.py tests/scan/netlist.tcl
+scan-sim: tests/scan/scan_check.py tests/scan/scan_tb.v tests/scan/gate_netlist.py tests/scan/netlist.tcl
 	python3 tests/scan/scan_check.py --design $(CHECK_DESIGN) --build $(CHECK_BUILD)/scan
 
-xprop: $(CHECK_DESIGN) tests/xprop/xprop_check.py tests/xprop/xprop_tb.v tests/scan/gate_netlist.py tests/scan/netlist.tcl
+xprop: tests/xprop/xprop_check.py tests/xprop/xprop_tb.v tests/scan/gate_netlist.py tests/scan/netlist.tcl
 	python3 tests/xprop/xprop_check.py --design $(CHECK_DESIGN) --build $(CHECK_BUILD)/xprop
 
 # LAYOUT TARGETS
@@ -20,6 +20,6 @@ export CLOCK_GAP_LIMIT := 25
 export SRAM_ADVANCE_TOLERANCE := 20
 
 .PHONY: check-final
-check-final: $(CHECK_FINAL_DB) flow/check_final.tcl
+check-final: flow/check_final.tcl
 	CHECK_DB=$(CHECK_FINAL_DB) CHECK_SPEF=$(CHECK_FINAL_DB:.odb=.spef) CHECK_SITES=$(BUILD)/4_slices.sites \
 	  $(OPENROAD) -log $(CHECK_BUILD)/check_final.log flow/check_final.tcl

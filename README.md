@@ -7,39 +7,45 @@ and replaces color luma with gain-corrected mono luma wherever the match
 holds. It is one flat hard macro, `ieper_dpe`, in ASAP7 at 1.2 GHz, with
 eight 256x128 SRAMs and a disparity range of 96.
 
-![placed layout, run r03](runs/img/r03-placed.png)
+![routed layout, run r05](runs/img/r05-routed.png)
 
-Placed layout of run r03: SRAMs grey, lane registers in their slice columns
-orange, other cells blue.
+Routed layout of run r05 before fill: SRAMs grey, lane registers in their
+slice columns orange, other cells blue.
 
-**Status: not signed off.** The design is placed with timing nearly met
-(run r03), the clock trees are built and the global route has no overflow
-(run r04). The first detailed route did not finish (run r05), so there is
-no final database, GDS or whole sign-off run yet; `signoff/pending` lists
-every check that waits for them. Each figure below names the run that made
-it.
+**Status: not signed off.** The layout is routed (run r05) and repaired by
+an ECO on the routed database (run r06). The whole `signoff run` on the r06
+database passed 27 checks and failed three: `slack` and `record` only
+because their pending rows had nothing left under them, and `faults`
+because one planted fault's expected text also matched a passing line. The
+rows are removed and the text is fixed, but the command has not been run
+again since, so there is no `SIGNOFF PASS` yet. The design is one level, so
+the level's own timing is its flat timing. Each figure below names the run
+that made it.
+
+RTL freeze: the RTL is frozen at commit `e138b9c`; the outline and measured
+areas are in the specification (Floorplan, RTL freeze).
 
 ## Targets and measured results
 
 | target (statement of work) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | setup WNS -1.9 ps after detailed placement (ideal clocks), -43.6 ps after global route | r03, r04 |
-| register clock 600 MHz, synchronous to the core clock | timed as a related clock; no synchronizer | r03 |
-| hold at FF, 8 ps uncertainty | +5.0 ps after the tree with estimated parasitics, -15.8 ps with global-route parasitics | r04 |
-| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; met at placement | r03 |
-| scan shift at 100 MHz | setup WNS +3,790 ps at placement | r03 |
-| full scan, synchronous reset, clock gating | 16 chains (15 x 1,061-1,062 core_clk flops, 84 reg_clk flops), 241 clock gates; the scan shift simulation (`make scan-sim`) and the four-state reset check (`make xprop`) pass on the placed database | r03 |
-| 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, 55.9% | r03 |
-| pins: pixels west, luma east, AXI4-Lite north | as targeted; `core_rst_n` and the clocks at the north middle | r03, `make check-floorplan` |
-| signal routing M1 to M7, power M8 and M9 | supply pins on M8/M9; global route on M2 to M7 without overflow; detailed route unfinished | r04, r05 |
-| SLVT at most 35% of cells | 1 cell (0.0%) at placement | r03 |
-| static IR drop within 3% per rail | not yet measured | - |
-| running minimum in one cycle | one compare and select per cycle (`dpe_sad_array`) | RTL |
-| bank address register to lane input in at most five cycles | five edges for every disparity (`model/schedule.py`) | `make check-model` |
-| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r03 |
+| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +7.2 ps (-3.6 ps before the ECO) | r06, r05 |
+| register clock 600 MHz, synchronous to the core clock | timed as a related clock; insertion 308 ps against core_clk's 296 ps at SS | r05 |
+| hold at FF, 8 ps uncertainty | sign-off hold WNS +2.4 ps over all corners (-7.8 ps before the ECO) | r06, r05 |
+| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; met at sign-off | r06 |
+| scan shift at 100 MHz | shift mode met at sign-off | r06 |
+| full scan, synchronous reset, clock gating | 16 chains, 241 clock gates; scan shift simulation and four-state reset check pass on the placed database | r03 |
+| 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, 55.9% at the floorplan, 58.5% routed | r03, r05 |
+| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r05 |
+| signal routing M1 to M7, power M8 and M9 | 0 router violations; DRC, LVS and routing checks pass | r05, r06 |
+| SLVT at most 35% of cells | 95 cells (0.1%) | r05 |
+| static IR drop within 3% per rail | 2.54% on VDD, 2.41% on VSS (estimate, typical-only SRAM model) | r05 |
+| power | 97.4 mW on the workload at TT (estimate, typical-only SRAM model) | r06 |
+| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r05 |
+| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r05 |
+| SRAM clocks about 50 ps ahead of their bank registers | 18.1 to 50.0 ps at FF; three SRAMs under the 30 ps floor | r05 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
-| about 50,000 placed cells | 92,888 at DISPARITY_RANGE 96 (the planned size is corrected in the specification) | r01, r03 |
-
+| about 50,000 placed cells | 99,716 at DISPARITY_RANGE 96 (the planned size is corrected in the specification) | r01, r06 |
 
 ## Layout of the repository
 
@@ -69,31 +75,37 @@ sign-off. Only `SIGNOFF PASS` from that command counts as signed off.
     make cases        # regenerate tests/cases from the model
     make flow         # synthesis through detailed placement, with the layout picture
     make ci           # what CI runs: the README's test command
-    make signoff      # every level from a clean checkout to GDS, then sign-off
+    make signoff      # every stage to GDS, the sign-off command, then the own checks
+    make views        # hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
 
 The test command that CI runs is `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through global placement
 (it stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, and the floorplan and scan check (`flow/check_floorplan.py`).
+database, and the floorplan and scan check (`flow/check_floorplan.tcl`).
 
 Build products go to `build/`.
 
 ## Open items
 
-- Not signed off. The detailed route stopped at 2,868 router markers after
-  three iterations (run r05); the routed database, GDS and the first whole
-  sign-off run are the next work, and `signoff/pending` lists every check
-  that waits for them.
-- Setup with route parasitics misses by about 44 ps on the broadcast from
-  each array's shared target register to its lanes (run r04). The RTL change
-  that this calls for, a target copy for each group of lanes, is not made
-  yet, so the RTL is not frozen and the outline has not joined the limits.
-- The cell count is about 93,000 placed cells against the planned 50,000
-  (run r01); the specification carries the corrected figure.
+- Not signed off: the sign-off command has not been run again after the
+  pending rows were emptied and the `early_leaf` fault text was fixed (run
+  r06).
+- `make signoff` has not been run to its end from a clean checkout. A fresh
+  clone rebuilt the flow to global route with `7_dpl.odb` equal byte for
+  byte, but the clock tree step differed at the SRAM clock buffers (cause
+  not found), and its detailed route was not started. The recorded
+  `runs/signoff.csv` comes from the build folder's run r06.
+- A detailed route takes about 3 hours and 39 GB, and the ECO's route as
+  long, because the router works over the whole die. Only one fits the
+  machine at a time. Larger global-route adjustments on M2 and M3 were not
+  tried.
+- Three SRAM clocks are 18 to 21 ps ahead of their bank registers at FF,
+  under the 30 to 70 ps target (`make check-final`, part `sram`); hold at
+  the SRAM pins still passes at sign-off.
 - The make rules rebuild a stage by file dates, not by the content of its
   inputs.
-- `make signoff` from a clean checkout has not been run to its end.
-- IR drop, power, DRC and LVS have not been measured yet.
-- Flat timing across a hierarchy does not apply: the design is one level, so
-  the level's own timing is its flat timing.
+- The hand-off views were written once from the r06 database and not read
+  back by a consumer.
+- The cell count is about 99,700 placed cells against the planned 50,000
+  (run r01); the specification carries the corrected figure.
