@@ -35,8 +35,24 @@ Verdict: ``SIGNOFF FAIL`` with 27 checks passed. ``slack`` and ``record``
 failed only because their pending rows had nothing left under them, and
 ``faults`` because the planted fault ``early_leaf`` expected the text
 'skew', which the check also prints when it passes. The rows were removed
-and the text was made exact ('FAIL core_clk skew'), but no sign-off run has
-been made since, so the layout is not signed off yet.
+and the text was made exact ('FAIL core_clk skew'). The whole sign-off was
+then run again on the same database: ``SIGNOFF PASS``, 30 checks passed,
+with frozen, antenna, rebuilt and levels not applicable, and the record
+within 2% of ``runs/signoff.csv``.
+
+The project's own checks on the r06 database (``make check-floorplan
+scan-sim xprop check-final`` with ``CHECK_DESIGN`` and ``CHECK_PLACED_DB`` set
+to ``build/flow/final.odb``) passed, except the SRAM clock part of
+``check-final``::
+
+    scan-sim: PASS 16 chains, 16009 flops, 222 s in all
+    xprop: PASS 25 s in all
+    check_floorplan: PASS placed (8 SRAMs, 16 chains)
+    check_final: 1536 lane input registers by stage after the SRAM read: 4 1536
+    check_final: core_clk slow insertion 297.4 ps, skew 78.9 ps, limit 83 ps
+    check_final: FAIL u_color_banks.u_bank0.u_ram clock 18.1 ps ahead of its bank registers
+    check_final: FAIL u_mono_banks.u_bank0.u_ram clock 21.3 ps ahead of its bank registers
+    check_final: FAIL u_mono_banks.u_bank1.u_ram clock 21.3 ps ahead of its bank registers
 
 Not done in this run
 --------------------
@@ -45,9 +61,9 @@ Not done in this run
   own checks. Its recursive make did not carry the ``-o`` options that kept
   the old stages, so it started the clock tree, global route and detailed
   route again, because ``flow/detail_route.tcl`` was newer than the route.
-  It was stopped during the route. The own checks were run by hand on the
-  r05 database (``make check-final``: every part passes but the SRAM
-  clocks, 18.1, 21.0 and 21.1 ps ahead at FF against 30 to 70 ps).
+  It was stopped during the route, and the own checks were then run by
+  hand as above. The rule that rebuilt the stages is fixed, but ``make
+  signoff`` has not been run to its end.
   ``build/flow/8_cts.odb`` and ``9_grt.odb`` in the build folder now come
   from that restart, not from the run that routed.
 - A fresh clone rebuilt the flow to global route: ``7_dpl.odb`` was equal

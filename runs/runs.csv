@@ -4,4 +4,4 @@ r02,a4ff7d4,detailed placement,-40.1,-77.7,-14.0 (before tree),not run,not run,1
 r03,6acce9e,detailed placement,-1.9,-1.9,-13.7 (before tree),not run,not run,13228,"core_rst_n at the north middle, stream pins in the upper 35% of their edges"
 r04,47cd6e1,global route,-43.6,-5089.3,-15.8,0,not run,14021,"route parasitics; shared target register to lane adders"
 r05,ebb5716,detailed route and sign-off,-3.6,-3.6,-7.8,0,0,14021,"route 0 violations after 9 iterations in 10739 s, 38.6 GB; sign-off fails slack only (hold -7.8 ps SS, -6.5 ps FF)"
-r06,5857e95,ECO and whole sign-off,+7.2,0,+2.4,0,0,14051,"361 hold buffers and 840 nets routed again in 9025 s, 40.9 GB; every sign-off check passes but the early_leaf fault text"
+r06,5857e95,ECO and whole sign-off,+7.2,0,+2.4,0,0,14051,"361 hold buffers and 840 nets routed again in 9025 s, 40.9 GB; SIGNOFF PASS on the second whole run"

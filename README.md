@@ -12,15 +12,15 @@ eight 256x128 SRAMs and a disparity range of 96.
 Routed layout of run r05 before fill: SRAMs grey, lane registers in their
 slice columns orange, other cells blue.
 
-**Status: not signed off.** The layout is routed (run r05) and repaired by
-an ECO on the routed database (run r06). The whole `signoff run` on the r06
-database passed 27 checks and failed three: `slack` and `record` only
-because their pending rows had nothing left under them, and `faults`
-because one planted fault's expected text also matched a passing line. The
-rows are removed and the text is fixed, but the command has not been run
-again since, so there is no `SIGNOFF PASS` yet. The design is one level, so
-the level's own timing is its flat timing. Each figure below names the run
-that made it.
+**Status: `SIGNOFF PASS` on the ECO database of run r06** (30 checks
+passed; frozen, antenna, rebuilt and levels not applicable), from the build
+folder, not yet from a clean checkout. The project's own checks on that
+database pass (floorplan and pins, scan shift through all 16 chains,
+four-state reset check, SLVT share, slice displacement, five-edge path,
+clock skew and insertion) except one: three SRAM clocks are less far ahead
+of their bank registers than the specification's 30 ps. The design is one
+level, so the level's own timing is its flat timing. Each figure below names
+the run that made it.
 
 RTL freeze: the RTL is frozen at commit `e138b9c`; the outline and measured
 areas are in the specification (Floorplan, RTL freeze).
@@ -88,9 +88,6 @@ Build products go to `build/`.
 
 ## Open items
 
-- Not signed off: the sign-off command has not been run again after the
-  pending rows were emptied and the `early_leaf` fault text was fixed (run
-  r06).
 - `make signoff` has not been run to its end from a clean checkout. A fresh
   clone rebuilt the flow to global route with `7_dpl.odb` equal byte for
   byte, but the clock tree step differed at the SRAM clock buffers (cause
