@@ -24,15 +24,15 @@ $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(call stamp,flow/detail_route.tcl) $(
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, and only the nets that changed are routed again.
-$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb $(call stamp,flow/eco.tcl flow/eco.config) $(BACK_END)
+$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb $(call stamp,flow/eco.tcl flow/eco.config flow/rvt.tcl) $(BACK_END)
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/11_eco.log flow/eco.tcl
 
-$(BUILD)/final.odb: $(BUILD)/11_eco.odb $(call stamp,flow/finish.tcl $(SDC_SHIFT)) $(BACK_END)
+$(BUILD)/final.odb: $(BUILD)/11_eco.odb $(call stamp,flow/finish.tcl flow/rvt.tcl flow/eco.config $(SDC_SHIFT)) $(BACK_END)
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/12_finish.log flow/finish.tcl
 
 # KLayout reads the LEF files relative to the DEF's folder, so the technology file is written for the build folder.
 # Without that the GDS loses its vias, with a warning only. The SRAMs have no layout in the platform.
-$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(call stamp,flow/back_end.config flow/eco.config)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(BUILD) \
 	  --lef-files $(addprefix $(PLATFORM_DIR)/lef/,$(GDS_LEFS))
 
@@ -57,6 +57,6 @@ views: $(VIEWS)/ieper_dpe_SS.lib $(VIEWS)/ieper_dpe_FF.lib $(BUILD)/final.gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 	ls -l $(VIEWS)
 
-$(VIEWS)/ieper_dpe_%.lib: $(BUILD)/final.odb $(call stamp,flow/views.tcl $(SDC_FUNC))
+$(VIEWS)/ieper_dpe_%.lib: $(BUILD)/final.odb $(call stamp,flow/views.tcl flow/rvt.tcl $(SDC_FUNC))
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(TIMED) $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl

@@ -2,6 +2,8 @@
 # the five-edge path from bank address to lane input, and the clock trees.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(FLOW_DIR)/rvt.tcl
+read_rvt
 
 set failures 0
 proc miss {message} {

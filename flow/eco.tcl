@@ -1,7 +1,13 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(FLOW_DIR)/rvt.tcl
+read_rvt
 set ::clock_tree_built 1
 load_stage 10_route $::env(SDC_FUNC)
+if {[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] eq "NULL"} {
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
 
 # PARASITICS
 # The route's extracted parasitics, read for each corner; nets that the repair below changes are estimated again.
@@ -35,10 +41,109 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# HOLD BY THRESHOLD VOLTAGE
+# A cell on a path that misses hold moves one step slower (SLVT to LVT, LVT to RVT), which keeps its wires. It is
+# swapped only while the worst setup path through it has ECO_VT_SETUP_ROOM left at the slow corner. The flop that
+# ends the path is swapped only when no cell before it can be.
+proc slower_twin {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L twin] || [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc setup_slack {inst} {
+  set worst 1e6
+  set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[[$iterm getMTerm] getName] eq "CLK"} continue
+    set pin [get_pins [$iterm getName]]
+    if {[$iterm isOutputSignal]} {
+      set paths [find_timing_paths -through $pin -path_delay max -scenes slow]
+    } elseif {$flop} {
+      set paths [find_timing_paths -to $pin -path_delay max -scenes slow]
+    } else {
+      continue
+    }
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc swap_slower {inst} {
+  set twin [slower_twin [[$inst getMaster] getName]]
+  if {$twin eq "" || [get_lib_cells -quiet $twin] eq ""} {
+    return 0
+  }
+  if {[setup_slack $inst] < $::env(ECO_VT_SETUP_ROOM)} {
+    return 0
+  }
+  replace_cell [$inst getName] $twin
+  return 1
+}
+
+# The cells that drive a path's data, and the flop that ends it
+proc path_cells {path} {
+  set cells {}
+  set last NULL
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set last $inst
+    } elseif {[$iterm isOutputSignal]} {
+      lappend cells $inst
+    }
+  }
+  return [list [lsort -unique $cells] $last]
+}
+
+proc hold_by_vt {} {
+  set total 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set swapped 0
+    set flops {}
+    set misses {}
+    foreach corner {fast slow} {
+      set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN)]
+      foreach path $paths {
+        lappend misses [path_cells $path]
+      }
+    }
+
+    # A timing query drops the paths found before it, so each path is read out before any cell is swapped.
+    foreach miss $misses {
+      lassign $miss cells last
+      set before $swapped
+      foreach inst $cells {
+        incr swapped [swap_slower $inst]
+      }
+      if {$swapped == $before && $last ne "NULL"} {
+        lappend flops $last
+      }
+    }
+    foreach inst [lsort -unique $flops] {
+      incr swapped [swap_slower $inst]
+    }
+    puts "eco: hold round $round, $swapped cells swapped to a slower threshold voltage"
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
+}
+
 # REPAIR
-# With ECO_WIRES at 0 only repairs that keep every wire are made: setup by threshold-voltage swaps alone, and no
-# slew or hold repair, which would add buffers. Its use is to finish a routed database when a new detailed route
-# does not fit the time at hand; the misses that it leaves stand at sign-off.
+# With ECO_WIRES at 0 only repairs that keep every wire are made: setup and hold by threshold-voltage swaps alone,
+# and no slew repair or hold buffers. A new detailed route of this die takes about as long as its first one.
+# The threshold-voltage swaps for hold come before the incremental global route, which would otherwise take the
+# swapped cells' nets for changed and drop their wires.
+hold_by_vt
 global_route -start_incremental
 if {$::env(ECO_WIRES)} {
   hold_slvt
@@ -48,7 +153,7 @@ if {$::env(ECO_WIRES)} {
   hold_slvt
   repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
-  puts "eco: wires kept, so no slew or hold repair"
+  puts "eco: wires kept, so no slew repair and no hold buffers"
   free_slvt
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -match_cell_footprint

@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/back_end.tcl
+source $::env(FLOW_DIR)/rvt.tcl
+read_rvt
 set ::clock_tree_built 1
 load_stage 11_eco $::env(SDC_FUNC)
 report_cells final

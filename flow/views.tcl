@@ -11,6 +11,10 @@ foreach vt {LVT SLVT} {
     read_liberty $lib
   }
 }
+source $::env(FLOW_DIR)/rvt.tcl
+foreach lib [rvt_libs $corner] {
+  read_liberty $lib
+}
 read_liberty $lib_dir/fakeram_256x128.lib
 
 # DESIGN
