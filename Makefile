@@ -125,10 +125,11 @@ signoff-early: $(BUILD)/7_dpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_dpl.odb -j 4 --out build/signoff/early
 
 # The whole sign-off: every stage to GDS from this checkout, the command, then the project's own checks.
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ieper_dpe $(SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) -k check-floorplan scan-sim xprop check-final CHECK_DESIGN=$(BUILD)/final.odb CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
+	$(MAKE) -k check-floorplan scan-sim xprop check-final views-check CHECK_DESIGN=$(BUILD)/final.odb \
+	  CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
 	exit $$verdict
 
 # CI

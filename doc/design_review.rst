@@ -86,7 +86,7 @@ Faults and fixes
        status bit; a partial band at the end of input waits for the next
        start of frame or reset.
      - bench run ``sof_midband`` (status checked), which passes in the
-       bench and gate-level checks of the whole sign-off run r06
+       bench and gate-level checks of the whole sign-off runs r06 and r08
    * - R9
      - SRAM input hold at FF: the model needs 50 ps plus 8 ps uncertainty,
        the bank registers give about 25 ps on the same tree.
@@ -98,6 +98,7 @@ Faults and fixes
        are only 18 to 21 ps ahead (run r05); run r07, with a wider choice
        of tree nets, puts seven SRAMs 33 to 58 ps ahead and mono bank 0
        22.8 ps (an open item), and sign-off hold at the SRAM pins passes
+       there and in the signed-off run r08
    * - R10
      - Flop recount at 128 disparities gives about 15,600, so the cell count
        is likely above 50,000.
@@ -114,7 +115,8 @@ Faults and fixes
      - clock-tree run record r04 (core_clk 313 ps and reg_clk 317 ps of
        insertion at SS, 188 and 184 ps at FF); routed run r05 (296 and
        308 ps at SS, 180 and 180 ps at FF), and hold between the clocks
-       passes at FF in the sign-off of run r06
+       passes at FF in the sign-off of runs r06 and r08 (298 and 308 ps at
+       SS, 181 and 180 ps at FF)
    * - R12
      - Color is 100 pixels ahead of mono when both are cut and restarted
        with TUSER. Color keeps band 10, mono drops it, and every later band

@@ -295,6 +295,16 @@ invert. There are 16 chains: 15 on ``core_clk`` balanced by length and one
 holding the ``reg_clk`` flops. No chain mixes the clocks, so no lockup latch
 is needed. Scan shift runs at 100 MHz.
 
+Flops, clock buffers and port buffers are LVT, and timing repair may pick
+SLVT for up to 35% of the cells. The hold ECO on the routed database uses RVT
+as well. A cell on a path that misses hold is moved to its RVT twin, which
+has the same layout apart from the threshold implant, so no wire changes. The
+flop at the end of the path is moved only when no cell before it can be, and
+only where setup keeps 30 ps at SS. In run r08 this put 54 logic cells (44 of
+them buffers) and 4 flops on RVT, on the paths with less than 5 ps of hold
+slack in the flow's own timing. A new detailed route of this die takes about as long as the first one,
+which is why the ECO does not add hold buffers.
+
 Band timeline
 -------------
 

@@ -161,9 +161,10 @@ Checks of the project's own
 ---------------------------
 
 Each was seen to fail once on a bad input made by a script under
-``tests/faults/`` (first line 'deliberate test bug'), and the same faults
-stand under ``[[fault]]`` in the sign-off configuration, which plants them
-in a copy of the final database on every whole sign-off run.
+``tests/faults/`` (first line 'deliberate test bug'), or for the views by a
+copy of one model over the other. The same faults stand under ``[[fault]]``
+in the sign-off configuration, which plants them in a copy of the build on
+every whole sign-off run.
 
 ========================  ==========================================  =========================================
 check                     what it holds                               seen to fail on
@@ -193,14 +194,18 @@ check                     what it holds                               seen to fa
 (part ``sram``)           bank registers at FF                        and 21.1 ps on three SRAMs (run r05),
                                                                       22.8 ps on mono bank 0 (run r07)
 ``make check-floorplan``  pin sides on the final database             ``m_luma_tvalid`` moved to the west edge
+``make views-check``      hand-off views read back: LEF size and      the SS model copied over the FF model
+                          pins, Liberty pins and arcs against the     (FF view not faster than SS reported)
+                          netlist, FF faster than SS, and a wrapper
+                          timed with each model
 ========================  ==========================================  =========================================
 
 On the placed database of run r03 the first four pass. The reset check first
 failed on the design itself: TUSER, TLAST, BRESP and RRESP came from
 registers without reset, which were given one. On the routed databases of runs r05,
-r06 and r07 every check passes except the SRAM clock part of ``make
+r06, r07 and r08 every check passes except the SRAM clock part of ``make
 check-final``, which stays a listed miss until the clock tree step places
-those taps better (one SRAM left in run r07). That part
+those taps better (one SRAM left in runs r07 and r08). That part
 has no planted fault of its own, since a fault must fail a check that
 passes without it.
 
@@ -219,4 +224,10 @@ Open points
   interface specification does not say whether those bits take part in the
   range check.
 - The gate-level runs of the sign-off command (gatesim) pass on the
-  synthesized and the routed netlist (runs r05 and r07).
+  synthesized and the routed netlist (runs r05, r07 and r08).
+- The views check first failed on the views themselves: the timing model
+  writer gave VDD and VSS as signal inputs, which no netlist port matches.
+  ``flow/views.tcl`` now writes them as supply pins (``pg_pin``) and gives
+  the macro's footprint as its area. The check does not judge the SRAM's
+  typical-only timing inside the FF model, or the missing slew and load
+  limits on the model's pins.

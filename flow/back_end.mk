@@ -49,13 +49,18 @@ clean-back-end:
 VIEWS := $(BUILD)/views
 export VIEWS
 
-.PHONY: views
+.PHONY: views views-check
 views: $(VIEWS)/ieper_dpe_SS.lib $(VIEWS)/ieper_dpe_FF.lib $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(VIEWS)/ieper_dpe.gds
 	cp $(BUILD)/final.v $(VIEWS)/ieper_dpe.v
 	cp $(BUILD)/final.spef $(VIEWS)/ieper_dpe.spef
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 	ls -l $(VIEWS)
+
+# The views read back as a consumer reads them: pins against the netlist, arcs, corners, and a timed wrapper.
+views-check: views
+	python3 tests/views/views_check.py --views $(VIEWS) --netlist $(BUILD)/final.v --def $(BUILD)/final.def \
+	  --build build/checks/views
 
 $(VIEWS)/ieper_dpe_%.lib: $(BUILD)/final.odb $(call stamp,flow/views.tcl flow/rvt.tcl $(SDC_FUNC))
 	mkdir -p $(VIEWS)

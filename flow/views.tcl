@@ -39,6 +39,33 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 write_timing_model -library_name ieper_dpe_$corner $views/ieper_dpe_$corner.lib
+
+# SUPPLIES AND AREA
+# The model writer gives the supplies as signal inputs and the area as the cells' sum, without its semicolon. The
+# supplies become pg_pins at the corner's voltage, and the area is the macro's footprint.
+set model [open $views/ieper_dpe_$corner.lib]
+set text [read $model]
+close $model
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  error "views: no nominal voltage in ieper_dpe_$corner.lib"
+}
+regsub {(\n *nom_voltage[^\n]*\n)} $text "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  set written "    pin(\"$supply\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+  if {[string first $written $text] < 0} {
+    error "views: $supply is not written as expected in ieper_dpe_$corner.lib"
+  }
+  set text [string map [list $written "    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"] $text]
+}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set footprint [expr {double([$die dx]) * [$die dy] / [$block getDbUnitsPerMicron] ** 2}]
+if {![regsub {\n( *)area : [0-9.]+ *;?\n} $text [format "\n\\1area : %.3f;\n" $footprint] text]} {
+  error "views: no cell area in ieper_dpe_$corner.lib"
+}
+set model [open $views/ieper_dpe_$corner.lib w]
+puts -nonewline $model $text
+close $model
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/ieper_dpe.lef
 }

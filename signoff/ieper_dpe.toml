@@ -94,3 +94,10 @@ build = "FAULT_IN=build/flow/final.odb FAULT_OUT=build/flow/final.odb openroad -
 command = "CHECK_STAGE=placed CHECK_DB=build/flow/final.odb CORE_ASPECT=1.5 CORE_UTILIZATION=56 SRAM_CHANNEL=12.0 MACRO_HALO=2.0 SCAN_CHAINS=16 openroad -no_init -no_splash -exit flow/check_floorplan.tcl"
 says = "on the west side, east planned"
 needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "fast_view_slow"
+build = "cp build/flow/views/ieper_dpe_SS.lib build/flow/views/ieper_dpe_FF.lib"
+command = "python3 tests/views/views_check.py --views build/flow/views --netlist build/flow/final.v --def build/flow/final.def --build build/checks/views_fault"
+says = "FF view not faster than SS"
+needs = ["build/flow/final.v", "build/flow/final.def", "build/flow/views/ieper_dpe.lef", "build/flow/views/ieper_dpe_SS.lib", "build/flow/views/ieper_dpe_FF.lib"]

@@ -7,24 +7,23 @@ and replaces color luma with gain-corrected mono luma wherever the match
 holds. It is one flat hard macro, `ieper_dpe`, in ASAP7 at 1.2 GHz, with
 eight 256x128 SRAMs and a disparity range of 96.
 
-![routed layout, run r07](runs/img/r07-routed.png)
+![layout of run r08](runs/img/r08-eco.png)
 
-Routed layout of run r07 before fill: SRAMs grey, lane registers in their
-slice columns orange, other cells blue.
+Layout of run r08 before fill: SRAMs grey, lane registers in their slice
+columns orange, other cells blue.
 
-**Status: `SIGNOFF FAIL` on run r07, on hold alone.** Run r07 rebuilt
-every stage from an empty build folder with `make signoff` and recorded
-`runs/signoff.csv`. Every check of the sign-off command passed but
-`slack`: two `scan_in` ports miss hold to the first flop of their chain by
-3.5 ps at SS and 3.4 ps at FF (in both modes). The hold ECO that repairs
-them needs a new detailed route, and on this design the router then works
-over the whole die for about as long as the first route, which did not fit
-the run; the ECO stage was run keeping every wire (`ECO_WIRES=0`). The
-earlier database of run r06 passed the whole sign-off (`SIGNOFF PASS`) after
-such an ECO, but it was built with a hold margin of 5 ps and cannot be
-rebuilt from the present files. The project's own checks are listed below.
-The design is one level, so the level's own timing is its flat timing. Each
-figure below names the run that made it.
+**Status: `SIGNOFF PASS` on run r08.** Run r08 is the routed database of
+run r07 with a hold ECO that swaps cells to a slower threshold voltage and
+keeps every wire. `make signoff` rebuilt the ECO and the stages after it,
+ran the whole sign-off command, which gave `SIGNOFF PASS`, and the
+project's own checks, and recorded `runs/signoff.csv`. One own check
+misses: mono bank 0's SRAM clock is 22.8 ps ahead of its bank registers at
+FF, under the 30 ps floor (`signoff/pending`). The stages up to the route
+were not rebuilt in this run. They come from the build of run r07, which
+started from an empty build folder but took its clock-tree and
+global-route databases from side runs (see the run record). The design is
+one level, so the level's own timing is its flat timing. Each figure below
+names the run that made it.
 
 RTL freeze: the RTL is frozen at commit `e138b9c`; the outline and measured
 areas are in the specification (Floorplan, RTL freeze).
@@ -33,21 +32,21 @@ areas are in the specification (Floorplan, RTL freeze).
 
 | target (statement of work) | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +7.2 ps with no setup ECO (r05: -3.6 ps before its ECO) | r07 |
-| register clock 600 MHz, synchronous to the core clock | timed as a related clock; insertion 308 ps against core_clk's 298 ps at SS | r07 |
-| hold at FF, 8 ps uncertainty | **missed**: sign-off hold WNS -3.4 ps at FF, -3.5 ps at SS, on two `scan_in` ports, no hold ECO; +2.4 ps after the hold ECO of r06 | r07, r06 |
-| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup met at sign-off | r07 |
-| scan shift at 100 MHz | shift mode setup met at sign-off; hold misses the same two `scan_in` ports | r07 |
-| full scan, synchronous reset, clock gating | 16 chains, 241 clock gates; scan shift simulation and four-state reset check pass on the final database | r03, r07 |
+| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +7.2 ps | r08 |
+| register clock 600 MHz, synchronous to the core clock | timed as a related clock; insertion 308 ps against core_clk's 298 ps at SS | r08 |
+| hold at FF, 8 ps uncertainty | sign-off hold WNS +4.0 ps at FF, +15.8 ps at SS, after the threshold-voltage ECO (-3.4 ps before it, r07) | r08 |
+| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup and hold met at sign-off | r08 |
+| scan shift at 100 MHz | shift mode setup and hold met at sign-off | r08 |
+| full scan, synchronous reset, clock gating | 16 chains, 241 clock gates; scan shift simulation and four-state reset check pass on the final database | r03, r08 |
 | 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, 56.4% at the floorplan (`make check-floorplan`) | r07 |
-| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r07 |
-| signal routing M1 to M7, power M8 and M9 | 0 router violations; DRC, LVS and routing checks pass | r07 |
-| SLVT at most 35% of cells | 95 cells (0.1%) | r07 |
-| static IR drop within 3% per rail | 2.54% on VDD, 2.42% on VSS (estimate, typical-only SRAM model) | r07 |
-| power | 97.6 mW on the workload at TT (estimate, typical-only SRAM model) | r07 |
-| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r07 |
-| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r07 |
-| SRAM clocks about 50 ps ahead of their bank registers | 22.8 to 58.2 ps at FF; mono bank 0 under the 30 ps floor (three SRAMs in r05) | r07 |
+| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r08 |
+| signal routing M1 to M7, power M8 and M9 | 0 router violations; DRC, LVS and routing checks pass | r08 |
+| SLVT at most 35% of cells | 95 cells (0.1%); 58 cells on RVT from the hold ECO | r08 |
+| static IR drop within 3% per rail | 2.54% on the worst rail (estimate, typical-only SRAM model) | r08 |
+| power | 97.6 mW on the workload at TT (estimate, typical-only SRAM model) | r08 |
+| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r08 |
+| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r08 |
+| SRAM clocks about 50 ps ahead of their bank registers | 22.8 to 58.2 ps at FF; mono bank 0 under the 30 ps floor | r08 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
 | about 50,000 placed cells | 104,937 at DISPARITY_RANGE 96, 5,640 more than r05, mostly hold buffers of the 15 ps margin (8,565 at the clock-tree stage against 3,112 in r04) (the planned size is corrected in the specification) | r01, r07 |
 
@@ -63,7 +62,8 @@ areas are in the specification (Floorplan, RTL freeze).
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stage settings (`flow/config`) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification notes |
-| `runs/` | run table (`runs/runs.csv`) and run records |
+| `runs/` | run table (`runs/runs.csv`), run records and the recorded sign-off figures (`runs/signoff.csv`) |
+| `tests/` | bench cases, planted faults, and the gate-level, scan and view checks |
 
 ## Tools
 
@@ -79,9 +79,10 @@ sign-off. Only `SIGNOFF PASS` from that command counts as signed off.
     make cases        # regenerate tests/cases from the model
     make flow         # synthesis through detailed placement, with the layout picture
     make ci           # what CI runs: the README's test command
-    make signoff      # every stage to GDS, the sign-off command, then the own checks
-    make signoff ECO_WIRES=0   # the same, with an ECO that keeps every wire (no new detailed route)
+    make signoff      # every stage to GDS, the views, the sign-off command, then the own checks
+    make signoff ECO_WIRES=1   # the same, with buffers in the ECO and a new detailed route (hours)
     make views        # hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+    make views-check  # the views read back against the netlist, by corner, and timed in a wrapper
 
 The test command that CI runs is `make ci`: the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through global placement
@@ -94,29 +95,24 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- Hold at sign-off misses on two `scan_in` ports by up to 3.5 ps (run r07,
-  `signoff/pending`). The hold ECO (`make eco` with `ECO_WIRES=1`, the
-  default) adds 22 buffers on 44 nets, but its detailed route reworks the
-  whole die (702 router markers 40% into its first iteration, and
-  2.5 hours in all in run r06), so it was stopped and the stage
-  was run with `ECO_WIRES=0`. The committed default still runs the full
-  ECO, so `make signoff` from these files adds that route.
-- `make signoff` ran to its end from an empty build folder in run r07, with
-  two departures: the clock-tree and global-route databases came from side
-  runs in their own build folders with the settings later committed, and
-  the ECO stage was run with `ECO_WIRES=0` on make's command line.
-- A detailed route takes about 3.5 hours and 41 GB (run r07), and an ECO's
-  route about as long. Only one fits the machine at a time. Holding M2 and
-  M3 back more at global route (0.65 and 0.50) moved a quarter of the M2
-  wire up but did not shorten the route.
-- The 15 ps hold margin before the route added about 5,500 hold buffers and
-  still left the `scan_in` ports 8 ps short after the route: the port
-  budget counts from a register whose clock arrival the route moved.
 - Mono bank 0's SRAM clock is 22.8 ps ahead of its bank registers at FF,
   under the 30 to 70 ps target (`make check-final`, part `sram`); the other
-  seven are 33 to 58 ps ahead (run r07). Hold at the SRAM pins passes at
-  sign-off.
-- The hand-off views were written once from the r06 database and not read
-  back by a consumer; they were not written from r07.
-- The cell count is 104,937 placed cells against the planned 50,000
-  (runs r01, r07); the specification carries the corrected figure.
+  seven are 33 to 58 ps ahead (run r08). Hold at the SRAM pins passes at
+  sign-off. Its clock buffer drives only the SRAM, but SLVT there gives
+  27.8 ps, so the fix is a different tap in the clock-tree stage, which
+  needs a new route.
+- `make signoff` has not yet run from a clean checkout in one go. Run r07
+  rebuilt every stage from an empty build folder, but its clock-tree and
+  global-route databases came from side runs with the settings on make's
+  command line (committed afterwards), and run r08 rebuilt only the ECO and
+  later stages on top of it. A detailed route takes about 3.5 hours and
+  41 GB (run r07).
+- The hold ECO with buffers (`ECO_WIRES=1`) reworks the whole die in the
+  router (2.5 hours in run r06); why is not known. The threshold-voltage
+  ECO of run r08 left 4.0 ps of hold at FF, and has no further step: every
+  cell on the worst path is on RVT.
+- The 15 ps hold margin before the route added about 5,500 hold buffers
+  (104,937 placed cells against the planned 50,000, runs r01 and r07; the
+  specification carries the corrected figure).
+- The Liberty views carry the SRAM's typical-only timing at both corners,
+  and have no slew or load limits on their pins.
