@@ -120,14 +120,33 @@ a BUFx4 that drives only the SRAM. Moving that buffer to SLVT would put the
 clock 27.8 ps ahead at FF, still under the 30 ps floor, so it was left as
 it is.
 
+Hand-off views
+--------------
+
+``make views`` wrote the views from the r08 database after the sign-off
+run, one corner a session. A new read-back (``make views-check``) first
+failed on them: both Liberty models had VDD and VSS as signal inputs, which
+no netlist port matches. ``flow/views.tcl`` now turns them into supply pins
+and gives the footprint as the area. Then::
+
+    views_check: liberty SS: library ieper_dpe_SS, 195 pins (117 in, 78 out), setup and hold on 43 core_clk and 33 reg_clk inputs, clock-to-output on 31 core_clk and 20 reg_clk outputs, pg_pin VSS, VDD: ok
+    views_check: corners: SS 0.63 V 100 C, FF 0.77 V 0 C, 51 clock-to-output arcs in both, largest SS 851.5 ps (s_axil_awready from reg_clk), FF 452.9 ps (m_luma_tvalid from core_clk): ok
+    views_check: consumer SS: worst setup slack core_clk 233.5 ps (dpe to m_luma_tvalid), reg_clk 1049.5 ps (dpe to s_axil_awready), 0 warnings, 0 s: ok
+    views_check: PASS (2 s)
+
+With the SS model copied over the FF one it fails (``FF view not faster than
+SS``), and that fault stands under ``[[fault]]``. ``signoff run --only
+faults`` on the r08 build: ``PASS faults 9 of 9 items passed``. The
+recorded whole run above had the other eight.
+
 What was not done
 -----------------
 
 - The stages up to the route were not rebuilt. They come from run r07,
   whose clock-tree and global-route databases came from side runs (see
   that record).
-- The hand-off views were written after this run, with a fix to their
-  supply pins (see the verification notes).
+- The RVT FF library of the kit lacks a few arcs of the SS one (STA-1111 on
+  HAxp5, XNOR2 and XOR2), which the ECO does not use.
 
 .. image:: img/r08-eco.png
    :alt: layout of run r08 after the ECO, before fill

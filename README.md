@@ -22,8 +22,10 @@ FF, under the 30 ps floor (`signoff/pending`). The stages up to the route
 were not rebuilt in this run. They come from the build of run r07, which
 started from an empty build folder but took its clock-tree and
 global-route databases from side runs (see the run record). The design is
-one level, so the level's own timing is its flat timing. Each figure below
-names the run that made it.
+one level, so the level's own timing is its flat timing. The design is not
+yet signed off: the SRAM clock check fails, and `make signoff` has not run
+from a clean checkout in one go. Each figure below names the run that made
+it.
 
 RTL freeze: the RTL is frozen at commit `e138b9c`; the outline and measured
 areas are in the specification (Floorplan, RTL freeze).
@@ -47,6 +49,7 @@ areas are in the specification (Floorplan, RTL freeze).
 | bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r08 |
 | slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r08 |
 | SRAM clocks about 50 ps ahead of their bank registers | 22.8 to 58.2 ps at FF; mono bank 0 under the 30 ps floor | r08 |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`, read back by `make views-check` (pins, arcs, FF faster than SS, a timed wrapper) | r08 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
 | about 50,000 placed cells | 104,937 at DISPARITY_RANGE 96, 5,640 more than r05, mostly hold buffers of the 15 ps margin (8,565 at the clock-tree stage against 3,112 in r04) (the planned size is corrected in the specification) | r01, r07 |
 
