@@ -35,7 +35,8 @@ proc net_driver {net} {
   return NULL
 }
 
-# The flops that drive an SRAM's inputs, found through the buffers that repair put between them.
+# The flops that drive an SRAM's inputs, found through the buffers that repair put between them. They are sorted by
+# name: a database handle is a memory address, and its order changes from run to run.
 proc bank_registers {sram} {
   set registers {}
   foreach iterm [$sram getITerms] {
@@ -46,7 +47,7 @@ proc bank_registers {sram} {
       if {$driver eq "NULL"} break
       set inst [$driver getInst]
       if {[$inst findITerm CLK] ne "NULL"} {
-        lappend registers $inst
+        lappend registers [$inst getName]
         break
       }
       set input [$inst findITerm A]
@@ -54,7 +55,8 @@ proc bank_registers {sram} {
       set net [$input getNet]
     }
   }
-  return [lsort -unique $registers]
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique $registers] {$block findInst $name}]
 }
 
 proc sram_advance {sram corner} {

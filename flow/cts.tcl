@@ -26,8 +26,8 @@ estimate_parasitics -placement
 # SRAM CLOCKS
 # Each SRAM gets a clock buffer beside its pin, fed from an ungated tree net above its bank registers. The net must have
 # a pin within SRAM_CLOCK_REACH of the SRAM's, and is the one that puts the SRAM nearest SRAM_CLOCK_ADVANCE ahead of the
-# registers' mean at the fast corner, counted from the arrival at that pin. The SRAM needs 50 ps of hold on its inputs,
-# more than the bank registers give on a common tree.
+# registers' mean at the fast corner. The SRAM needs 50 ps of hold on its inputs, more than the bank registers give on a
+# common tree.
 proc distance {iterm x y} {
   global dbu
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -85,22 +85,36 @@ foreach sram [srams] {
   insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) -load_pins $sram_pin \
     -location [list $buffer_x [expr {double($pin_y) / $dbu}]] -buffer_name $buffer_name
   set buffer [[net_driver [$clock_pin getNet]] getInst]
+  set buffer_input [sta::find_pin [[$buffer findITerm A] getName]]
   estimate_parasitics -placement
   set delay [expr {[iterm_arrival [$buffer findITerm Y] fast] - [iterm_arrival [$buffer findITerm A] fast]}]
 
+  # Counted from a net's nearest pin, the estimate leaves out the wire from there to the buffer (mono bank 0 came out
+  # 10 ps later than chosen in run r07). The best few by estimate are therefore tried with the buffer on them.
+  set ranked {}
+  dict for {net nearest} $candidates {
+    lappend ranked [list [expr {abs([iterm_arrival $nearest fast] + $delay - $target)}] $net]
+  }
   set best NULL
   set best_miss 1e9
-  dict for {net nearest} $candidates {
-    set miss [expr {abs([iterm_arrival $nearest fast] + $delay - $target)}]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(SRAM_CLOCK_TRIES) - 1}]] {
+    set net [lindex $entry 1]
+    disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+    connect_pin [sta::find_net [$net getName]] $buffer_input
+    estimate_parasitics -placement
+    set advance [sram_advance $sram fast]
+    set miss [expr {abs($advance - $::env(SRAM_CLOCK_ADVANCE))}]
     if {$miss < $best_miss} {
       set best $net
       set best_miss $miss
+      set best_advance $advance
     }
   }
-  set buffer_input [sta::find_pin [[$buffer findITerm A] getName]]
   disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
   connect_pin [sta::find_net [$best getName]] $buffer_input
-  puts [format "%s: clock from %s through %s (%.1f ps at the fast corner)" [$sram getName] [$best getName] [$buffer getName] $delay]
+  estimate_parasitics -placement
+  puts [format "%s: clock from %s through %s, %.1f ps ahead at the fast corner (%d nets within reach)" \
+    [$sram getName] [$best getName] [$buffer getName] $best_advance [dict size $candidates]]
 }
 estimate_parasitics -placement
 

@@ -85,6 +85,12 @@ proc swap_slower {inst} {
   return 1
 }
 
+# Cells in name order, since a database handle is a memory address and its order changes from run to run
+proc by_name {insts} {
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap inst $insts {$inst getName}]] {$block findInst $name}]
+}
+
 # The cells that drive a path's data, and the flop that ends it
 proc path_cells {path} {
   set cells {}
@@ -100,7 +106,7 @@ proc path_cells {path} {
       lappend cells $inst
     }
   }
-  return [list [lsort -unique $cells] $last]
+  return [list [by_name $cells] $last]
 }
 
 proc hold_by_vt {} {
@@ -128,7 +134,7 @@ proc hold_by_vt {} {
         lappend flops $last
       }
     }
-    foreach inst [lsort -unique $flops] {
+    foreach inst [by_name $flops] {
       incr swapped [swap_slower $inst]
     }
     puts "eco: hold round $round, $swapped cells swapped to a slower threshold voltage"
