@@ -98,7 +98,9 @@ Faults and fixes
        are only 18 to 21 ps ahead (run r05); run r07, with a wider choice
        of tree nets, puts seven SRAMs 33 to 58 ps ahead and mono bank 0
        22.8 ps (an open item), and sign-off hold at the SRAM pins passes
-       there and in the signed-off run r08
+       there and in the signed-off run r08; run r09 tries the nearest taps
+       with the buffer in place and puts all eight 48.6 to 60.2 ps ahead at
+       the tree stage
    * - R10
      - Flop recount at 128 disparities gives about 15,600, so the cell count
        is likely above 50,000.

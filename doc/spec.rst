@@ -277,7 +277,10 @@ SRAM clock ahead of its bank registers, FF     30 to 70 ps
 The skew bar is a tenth of the core_clk period and the insertion bar is the
 setup uncertainty. The SRAM model needs 50 ps of hold on its inputs, so each
 SRAM clock is taken from the tree about 50 ps ahead of the registers that
-drive it, and 20 ps either side is allowed.
+drive it, and 20 ps either side is allowed. The SRAM's clock buffer is tried
+on the four tree nets that come nearest by estimate, and the one that
+measures nearest 50 ps is kept, since the estimate leaves out the wire to
+the buffer.
 
 Clock gates (``dpe_clock_gate``, the kit's integrated clock gate) sit in front
 of each lane group, the row buffers and the accumulator rings, enabled by the

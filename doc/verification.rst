@@ -205,7 +205,8 @@ failed on the design itself: TUSER, TLAST, BRESP and RRESP came from
 registers without reset, which were given one. On the routed databases of runs r05,
 r06, r07 and r08 every check passes except the SRAM clock part of ``make
 check-final``, which stays a listed miss until the clock tree step places
-those taps better (one SRAM left in runs r07 and r08). That part
+those taps better (one SRAM left in runs r07 and r08; run r09 puts all
+eight within the band at the tree stage, not yet routed). That part
 has no planted fault of its own, since a fault must fail a check that
 passes without it.
 

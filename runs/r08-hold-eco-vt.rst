@@ -144,7 +144,9 @@ What was not done
 
 - The stages up to the route were not rebuilt. They come from run r07,
   whose clock-tree and global-route databases came from side runs (see
-  that record).
+  that record). The clock-tree stage of that flow turned out not to repeat
+  itself (run r09), so this database cannot be built again from the
+  committed files. It is kept in the build folder.
 - The RVT FF library of the kit lacks a few arcs of the SS one (STA-1111 on
   HAxp5, XNOR2 and XOR2), which the ECO does not use.
 

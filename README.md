@@ -12,20 +12,24 @@ eight 256x128 SRAMs and a disparity range of 96.
 Layout of run r08 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
-**Status: `SIGNOFF PASS` on run r08.** Run r08 is the routed database of
-run r07 with a hold ECO that swaps cells to a slower threshold voltage and
-keeps every wire. `make signoff` rebuilt the ECO and the stages after it,
-ran the whole sign-off command, which gave `SIGNOFF PASS`, and the
-project's own checks, and recorded `runs/signoff.csv`. One own check
-misses: mono bank 0's SRAM clock is 22.8 ps ahead of its bank registers at
-FF, under the 30 ps floor (`signoff/pending`). The stages up to the route
-were not rebuilt in this run. They come from the build of run r07, which
-started from an empty build folder but took its clock-tree and
-global-route databases from side runs (see the run record). The design is
-one level, so the level's own timing is its flat timing. The design is not
-yet signed off: the SRAM clock check fails, and `make signoff` has not run
-from a clean checkout in one go. Each figure below names the run that made
-it.
+**Status: `SIGNOFF PASS` on run r08, not yet signed off.** Run r08 is the
+routed database of run r07 with a hold ECO that swaps cells to a slower
+threshold voltage and keeps every wire. `make signoff` rebuilt the ECO and
+the stages after it, ran the whole sign-off command, which gave
+`SIGNOFF PASS`, and the project's own checks, and recorded
+`runs/signoff.csv`. One own check misses on it: mono bank 0's SRAM clock is
+22.8 ps ahead of its bank registers at FF, under the 30 ps floor
+(`signoff/pending`).
+
+The clock-tree stage changed after run r08 (run r09). Its SRAM clock choice
+depended on memory addresses, so two builds from the same placement gave
+different trees, and it counted the SRAM's clock without the wire to its
+buffer. Both are fixed: two builds now give identical databases, and all
+eight SRAM clocks are 49 to 60 ps ahead at the tree stage. So the r08
+database cannot be rebuilt from the committed files, and `make signoff`
+now builds a new one, whose detailed route had not finished when this was
+written. The design is one level, so the level's own timing is its flat
+timing. Each figure below names the run that made it.
 
 RTL freeze: the RTL is frozen at commit `e138b9c`; the outline and measured
 areas are in the specification (Floorplan, RTL freeze).
@@ -48,7 +52,7 @@ areas are in the specification (Floorplan, RTL freeze).
 | power | 97.6 mW on the workload at TT (estimate, typical-only SRAM model) | r08 |
 | bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r08 |
 | slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r08 |
-| SRAM clocks about 50 ps ahead of their bank registers | 22.8 to 58.2 ps at FF; mono bank 0 under the 30 ps floor | r08 |
+| SRAM clocks about 50 ps ahead of their bank registers | 22.8 to 58.2 ps at FF; mono bank 0 under the 30 ps floor (r08); 48.6 to 60.2 ps at the tree stage, not yet routed (r09) | r08, r09 |
 | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written by `make views`, read back by `make views-check` (pins, arcs, FF faster than SS, a timed wrapper) | r08 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
 | about 50,000 placed cells | 104,937 at DISPARITY_RANGE 96, 5,640 more than r05, mostly hold buffers of the 15 ps margin (8,565 at the clock-tree stage against 3,112 in r04) (the planned size is corrected in the specification) | r01, r07 |
@@ -98,22 +102,24 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- Mono bank 0's SRAM clock is 22.8 ps ahead of its bank registers at FF,
-  under the 30 to 70 ps target (`make check-final`, part `sram`); the other
-  seven are 33 to 58 ps ahead (run r08). Hold at the SRAM pins passes at
-  sign-off. Its clock buffer drives only the SRAM, but SLVT there gives
-  27.8 ps, so the fix is a different tap in the clock-tree stage, which
-  needs a new route.
-- `make signoff` has not yet run from a clean checkout in one go. Run r07
-  rebuilt every stage from an empty build folder, but its clock-tree and
-  global-route databases came from side runs with the settings on make's
-  command line (committed afterwards), and run r08 rebuilt only the ECO and
-  later stages on top of it. A detailed route takes about 3.5 hours and
-  41 GB (run r07).
+- Run r09 (the repeatable clock tree) is routed by a `make signoff` that
+  had not finished when this was written. Its sign-off, its own checks and
+  the SRAM clocks after the route are not known. `runs/signoff.csv` still
+  holds the figures of run r08.
+- Mono bank 0's SRAM clock is 22.8 ps ahead of its bank registers at FF on
+  the signed-off database of run r08, under the 30 to 70 ps target
+  (`make check-final`, part `sram`). Run r09 puts it 50.2 ps ahead at the
+  tree stage and 56.9 ps at global route.
+- `make signoff` has not yet run from a clean checkout in one go. Run r08
+  rebuilt the ECO and later stages on run r07, whose clock-tree and
+  global-route databases came from side runs. Run r09's clock tree and
+  global route were built in two clean clones of the flow (byte-identical)
+  and taken into the build folder. A detailed route takes about
+  3.5 hours and 41 GB (run r07).
 - The hold ECO with buffers (`ECO_WIRES=1`) reworks the whole die in the
   router (2.5 hours in run r06); why is not known. The threshold-voltage
-  ECO of run r08 left 4.0 ps of hold at FF, and has no further step: every
-  cell on the worst path is on RVT.
+  ECO of run r08 left 4.0 ps of hold at FF, and has no further step there:
+  every cell on the worst path was moved to RVT.
 - The 15 ps hold margin before the route added about 5,500 hold buffers
   (104,937 placed cells against the planned 50,000, runs r01 and r07; the
   specification carries the corrected figure).
