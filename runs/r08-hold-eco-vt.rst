@@ -70,7 +70,11 @@ GDS 11 s::
 The 58 cells are 44 BUFx2 (40 hold buffers and 4 port buffers on
 ``scan_in``), 10 other logic cells and 4 scan flops (SDFHx1). The flow's
 own FF hold report stays 0.6 ps short. Sign-off reads the same path 4.6 to
-4.7 ps better than the flow, at r07 as here.
+4.7 ps better than the flow, at r07 as here. An OpenSTA session of the final
+database with the FF corner alone also gives -0.6 ps, so the two corners in
+one session are not the cause. The gap is in the port's reference arrival:
+sign-off puts ``color_even_rd_data[41]$_DFFE_PP_/CLK`` at 168.8 ps and the
+flow at 164.2 ps, while both put the capturing clock at 201.4 ps.
 
 Sign-off
 --------
