@@ -99,8 +99,15 @@ Detailed route
 The clock-tree and global-route databases of clone A were taken into the
 build folder with their stamps, and ``make signoff`` was started on them
 (detailed route, ECO, fill, GDS, views, the sign-off command and the own
-checks). It had not finished when this record was written; its figures
-belong to the next record.
+checks). A route takes about 3.5 hours (run r07), which did not fit the
+session, so it was stopped in the router's first iteration. The clock-tree
+and global-route databases stand in the build folder with their stamps, so
+the next ``make signoff`` starts at the detailed route.
+
+A clean clone of the committed flow, built from an empty folder by the CI
+script (``.ci/run``, which ended with exit status 0 in about 20 minutes), gave a
+``7_dpl.odb`` byte-identical to the one under this run
+(``0a532620c1fe471e18f0e6b6064e57fc``).
 
 What this leaves open
 ---------------------

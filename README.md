@@ -27,8 +27,8 @@ different trees, and it counted the SRAM's clock without the wire to its
 buffer. Both are fixed: two builds now give identical databases, and all
 eight SRAM clocks are 49 to 60 ps ahead at the tree stage. So the r08
 database cannot be rebuilt from the committed files, and `make signoff`
-now builds a new one, whose detailed route had not finished when this was
-written. The design is one level, so the level's own timing is its flat
+now builds a new one, which is placed and globally routed (run r09) but
+not yet detail-routed. The design is one level, so the level's own timing is its flat
 timing. Each figure below names the run that made it.
 
 RTL freeze: the RTL is frozen at commit `e138b9c`; the outline and measured
@@ -102,10 +102,10 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- Run r09 (the repeatable clock tree) is routed by a `make signoff` that
-  had not finished when this was written. Its sign-off, its own checks and
-  the SRAM clocks after the route are not known. `runs/signoff.csv` still
-  holds the figures of run r08.
+- Run r09 (the repeatable clock tree) has not been detail-routed: the
+  route takes about 3.5 hours and was stopped for time. Its sign-off, its
+  own checks and the SRAM clocks after the route are not known.
+  `runs/signoff.csv` still holds the figures of run r08.
 - Mono bank 0's SRAM clock is 22.8 ps ahead of its bank registers at FF on
   the signed-off database of run r08, under the 30 to 70 ps target
   (`make check-final`, part `sram`). Run r09 puts it 50.2 ps ahead at the
