@@ -11,7 +11,8 @@ It is one flat hard macro, ``ieper_dpe``, in ASAP7 at 1.2 GHz, with eight
 The planned size was about 50,000 placed cells. The first synthesis counted
 93,695 cells at a range of 96 and 109,396 at 128 (run r01), so the range was
 set to 96, the accepted value nearest the plan, and the planned size is
-corrected to about 93,000 placed cells (run r02).
+corrected to about 93,000 placed cells (run r02). The clock trees, hold
+buffers and tie cells bring the routed layout to 104,937 cells (run r08).
 
 This document is the specification that the reference model, the RTL and the
 testbench are written from. The ports, registers and handshake rules are in
