@@ -64,7 +64,10 @@ proc branch_actions {net} {
 
 # The cheapest single action or pair in the shift range, nearest its middle; an empty list if none is in range.
 proc choose_actions {net low high} {
-  set singles [branch_actions $net]
+  return [choose_from [branch_actions $net] $low $high]
+}
+
+proc choose_from {singles low high} {
   set choices {}
   foreach action $singles {
     lappend choices [list $action]
@@ -131,6 +134,19 @@ proc apply_action {action} {
       incr ::routed_pads
     }
   }
+}
+
+proc apply_routed_changes {changes} {
+  global_route -start_incremental
+  foreach action $changes {
+    apply_action $action
+  }
+  detailed_placement
+  # Edits made through the database leave the parasitics marked invalid, which only a placement estimate clears;
+  # without it repair_design stops with EST-0104.
+  estimate_parasitics -placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
 
 proc balance_routed_clock {stage} {
@@ -218,18 +234,92 @@ proc balance_routed_clock {stage} {
       }
     }
     if {![llength $changes]} break
-    global_route -start_incremental
-    foreach action $changes {
-      apply_action $action
-    }
-    detailed_placement
-    # Edits made through the database leave the parasitics marked invalid, which only a placement estimate clears;
-    # without it repair_design stops with EST-0104.
-    estimate_parasitics -placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+    apply_routed_changes $changes
     puts "$stage routed clock balance: [llength $changes] changes"
   }
   puts [format "%s routed clock balance: %d delay buffers added, %d removed, %d resized" $stage \
     [dict get $::routed_changes pad] [dict get $::routed_changes remove] [dict get $::routed_changes resize]]
+}
+
+# ROUTED CLOCK GAP
+# Paths between core_clk and reg_clk see the difference of the two clocks' mean insertion as skew, and the final check
+# holds it within CLOCK_GAP_LIMIT. The tree stage matches reg_clk to core_clk on placement estimates by the delay chain
+# at the reg_clk pin, and the balance above moves core_clk, so the chain is set again here: its buffers are resized or
+# removed, or a delay buffer is put in front of it, until core_clk minus reg_clk at the slow corner lies within
+# CLOCK_LEAF_TOLERANCE of CLOCK_ROUTED_GAP. The route moves the two clocks apart: in run r12 the gap went from -13.3 ps
+# at global route to -29.9 ps on the extracted route (core_clk 26.5 ps earlier along its long trunk wires, reg_clk 9.9
+# ps along its short tree), so the target at global route lies above 0 by about half that shift.
+proc mean_insertion {clock corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies fakeram_256x128] $clock] {
+    lappend times [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return [mean $times]
+}
+
+# The delay buffers between the reg_clk pin and the tree below it, from the pin down.
+proc reg_clk_chain {} {
+  set chain {}
+  set net [[ord::get_db_block] findNet reg_clk]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} break
+    set inst [lindex $loads 0]
+    if {![string match reg_clk_delay_* [$inst getName]] && ![is_pad $inst]} break
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+proc balance_clock_gap {stage} {
+  global clock_pad_delays
+  set target $::env(CLOCK_ROUTED_GAP)
+  set tolerance $::env(CLOCK_LEAF_TOLERANCE)
+  for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    set gap [expr {[mean_insertion core_clk slow] - [mean_insertion reg_clk slow]}]
+    set chain [reg_clk_chain]
+    puts [format "%s routed clock gap: round %d, core_clk minus reg_clk %.1f ps at the slow corner, target %s ps, %d chain buffers" \
+      $stage $round $gap $target [llength $chain]]
+    if {abs($gap - $target) <= $tolerance} break
+    # A later reg_clk lowers the gap, so the chain must add gap - target.
+    set singles {}
+    foreach inst $chain {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $clock_pad_delays $master]} continue
+      dict for {cell delay} $clock_pad_delays {
+        if {$cell ne $master} {
+          lappend singles [list resize $inst $cell [expr {$delay - [dict get $clock_pad_delays $master]}]]
+        }
+      }
+      lappend singles [list remove $inst {} [expr {-[dict get $clock_pad_delays $master]}]]
+    }
+    if {[llength $chain]} {
+      set top [lindex $chain 0]
+    } else {
+      set top {}
+      foreach iterm [[[ord::get_db_block] findNet reg_clk] getITerms] {
+        if {[$iterm isInputSignal]} { lappend top [$iterm getInst] }
+      }
+      if {[llength $top] != 1} {
+        fail "the reg_clk pin drives [llength $top] cells, so the routed clock gap has no place for a delay buffer"
+      }
+      set top [lindex $top 0]
+    }
+    dict for {cell delay} $clock_pad_delays {
+      lappend singles [list pad $top $cell $delay]
+    }
+    set shift [expr {$gap - $target}]
+    set choice [choose_from $singles [expr {$shift - $tolerance}] [expr {$shift + $tolerance}]]
+    if {![llength $choice]} {
+      puts [format "%s routed clock gap: no change of the reg_clk chain moves it by %.1f ps" $stage $shift]
+      break
+    }
+    set described [lmap action $choice {list [lindex $action 0] [[lindex $action 1] getName] [lindex $action 2]}]
+    apply_routed_changes $choice
+    puts "$stage routed clock gap: [llength $choice] changes, [join $described {, }]"
+  }
 }

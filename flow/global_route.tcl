@@ -24,6 +24,7 @@ report_trees 9_grt_routed
 if {$::env(CLOCK_ROUTED_SKEW) > 0} {
   source $::env(FLOW_DIR)/balance_grt.tcl
   balance_routed_clock 9_grt
+  balance_clock_gap 9_grt
   report_trees 9_grt_balanced
 }
 
