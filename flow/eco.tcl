@@ -160,6 +160,83 @@ proc hold_by_vt {} {
   return $total
 }
 
+# SETUP BY THRESHOLD VOLTAGE
+# With the wires kept, a path under the setup margin gets faster twins (RVT to LVT, LVT to SLVT, but flops, clock
+# gates and latches stay LVT), one cell at a time in name order until the path meets the margin. A swap is undone
+# when a hold path through the cell drops under the hold margin. OpenROAD's repair_timing -setup stopped with a
+# segmentation fault on this database whenever it had work (runs r12 and r13), so it is used only with ECO_WIRES.
+proc faster_twin {master} {
+  if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin]} {
+    return $twin
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [regexp {x1p|xp|DC_} $master]} {
+    return ""
+  }
+  if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} {
+    return $twin
+  }
+  return ""
+}
+
+proc hold_slack {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} continue
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -through [get_pins [$iterm getName]] -path_delay min -scenes $corner] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc endpoint_setup_slack {pin} {
+  set worst 1e6
+  foreach path [find_timing_paths -to $pin -path_delay max -scenes slow] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc swap_faster {inst} {
+  set master [[$inst getMaster] getName]
+  set twin [faster_twin $master]
+  if {$twin eq "" || [get_lib_cells -quiet $twin] eq ""} {
+    return 0
+  }
+  replace_cell [$inst getName] $twin
+  if {[hold_slack $inst] < $::env(ECO_HOLD_MARGIN)} {
+    replace_cell [$inst getName] $master
+    return 0
+  }
+  return 1
+}
+
+proc setup_by_vt {} {
+  set total 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+      set endpoint [get_property [lindex [get_property $path points] end] pin]
+      lappend misses [list $endpoint [lindex [path_cells $path] 0]]
+    }
+    set swapped 0
+    foreach miss $misses {
+      lassign $miss endpoint cells
+      foreach inst $cells {
+        if {[endpoint_setup_slack $endpoint] >= $::env(ECO_SETUP_MARGIN)} break
+        incr swapped [swap_faster $inst]
+      }
+    }
+    puts "eco: setup pass $pass, [llength $misses] endpoints under the margin, $swapped cells swapped to a faster threshold voltage"
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
+}
+
 # Cells whose master changed, cells added and cells removed between two snapshots
 proc cell_changes {before after} {
   set changed 0
@@ -202,10 +279,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     hold_slvt
     repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   } else {
-    free_slvt
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
-      -skip_buffer_removal -skip_size_down -match_cell_footprint
-    hold_slvt
+    setup_by_vt
   }
   set hold_changes [cell_changes $round_start $after_hold]
   set repair_changes [cell_changes $after_hold [cell_masters]]
