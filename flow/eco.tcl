@@ -283,7 +283,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set hold_changes [cell_changes $round_start $after_hold]
   set repair_changes [cell_changes $after_hold [cell_masters]]
-  puts "eco: round $round, cells changed, added and removed by hold swaps $hold_changes, by resizer $repair_changes"
+  puts "eco: round $round, cells changed, added and removed by hold swaps $hold_changes, by setup repair $repair_changes"
   set work [expr {$hold_changes ne {0 0 0} || $repair_changes ne {0 0 0}}]
   if {!$work} break
 }
