@@ -164,7 +164,7 @@ proc hold_by_vt {} {
 # With the wires kept, a path under the setup margin gets faster twins (RVT to LVT, LVT to SLVT, but flops, clock
 # gates and latches stay LVT), one cell at a time in name order until the path meets the margin. A swap is undone
 # when a hold path through the cell drops under the hold margin. OpenROAD's repair_timing -setup stopped with a
-# segmentation fault on this database whenever it had work (runs r12 and r13), so it is used only with ECO_WIRES.
+# segmentation fault on this database whenever it had work (runs r12 and r13).
 proc faster_twin {master} {
   if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin]} {
     return $twin
@@ -274,9 +274,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       hold_slvt
       repair_design
     }
-    free_slvt
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    hold_slvt
+    setup_by_vt
     repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   } else {
     setup_by_vt
