@@ -11,7 +11,8 @@ did not reach were not reviewed.
 A second reading of the plan added R12 to R16. Each was turned into a directed
 test or an assertion and run on the design as it stands. R17 was found by the
 first placement run. R18 to R22 came from reading the signed-off run r10, its
-records and its stage scripts.
+records and its stage scripts, and R23 to R26 from the closure runs r12 and
+r13.
 
 Faults and fixes
 ----------------
@@ -182,13 +183,16 @@ Faults and fixes
        their registers and copied per tap when spread, and delay buffers on
        early branches (``CLOCK_TREE=trunk``). The aim is 40 ps at SS.
      - run r11: 44.8 ps at the tree stage and 55.8 ps at global route.
-       Run r12, routed: 49.7 ps at SS and 35.1 ps at FF, so the aim is not
-       met. The limits are the balance's 32 ps step and the trunk's centre
-       net, which the global router reaches the east quadrants with 9 ps
-       late. A balance on global-route wires with 2 to 25 ps steps reached
-       34.9 ps at global route on r12's tree, not yet routed. The tree is
-       not the default and the limit stays at 83 ps (66 ps for the designed
-       tree) until a run with it signs off
+       Run r12, routed: 49.7 ps at SS and 35.1 ps at FF. The limits were
+       the balance's 32 ps step and the trunk's centre net, which the
+       global router reaches the east quadrants with 9 ps late. A second
+       balance on global-route wires, with 2 to 25 ps steps
+       (``CLOCK_ROUTED_SKEW``), gave 39.0 ps at global route and 40.9 ps
+       at SS and 32.7 ps at FF on the routed layout (run r13). The aim of
+       40 ps is missed by 0.9 ps. The lane 8 and 9 leaves of the
+       color-to-mono array stay 3 to 4 ps late, where no change of their
+       branch fits the window. The designed tree's skew limit is 50 ps. It
+       is not the default until a run with it signs off
    * - R19
      - Hold is repaired with a 15 ps margin on every path: 8,517 hold
        buffers at the tree stage (run r10), while the loss from global route
@@ -196,10 +200,14 @@ Faults and fixes
      - medium
      - 5 ps on all paths and 25 ps on input port paths
        (``PORT_HOLD_MARGIN``), the rest by the ECO on the routed database.
+       After run r12's measured loss, 10 ps on register paths.
      - run r11: 2,545 + 84 hold buffers at the tree stage. Run r12,
        measured by path class (``make hold-classes``): port paths kept their
        hold (+7.8 to +5.6 ps at FF), and register-to-register scan paths
-       lost about 8 ps, to -6.8 ps on 37 direct QN to SI paths
+       lost about 8 ps, to -6.8 ps on 37 direct QN to SI paths. Run r13,
+       with 10 ps: 4,599 + 74 hold buffers at the tree stage, hold +9.4 ps
+       at FF at global route and -0.0 ps on one endpoint after the route,
+       which the ECO's 42 swaps took to +5.1 ps
    * - R20
      - Synthesis leaves 4,729 buffers (run r01 counted about 4,400), which
        serve no function: fanout trees from ABC's ``buffer -c``.
@@ -238,17 +246,22 @@ Faults and fixes
        r10's routed database the ECO is byte-identical. The ECO's own rerun
        on r12 (r12b) ended in a crash of the setup repair, not explained.
        With swaps undone below the setup margin (r12c) one endpoint is left
-       at -1.0 ps at FF
+       at -1.0 ps at FF. Run r13: hold +5.1 ps at FF after 42 swaps
    * - R24
      - A net of 110 loads left by placement repair was within the slew
        limit by global-route estimate and 338 ps at FF after the route,
        against 320 ps (run r12). The ECO keeps wires, so it repairs no slew.
      - medium
      - A slew margin in the global-route repair (``ROUTE_SLEW_MARGIN``),
-       for the second run.
+       for the second run. On r13's route the ECO with wires
+       (``ECO_WIRES=1``) split the net with one buffer, but the router's
+       first pass then found 1,683 violations on kept wires, and the run
+       was stopped.
      - an SLVT driver on r12's final database gave 335.7 ps, so the wire
        needs splitting; a 10% margin at global route on r12's tree split
-       the net (not routed)
+       the net on r12's tree. On run r13's tree the margin left it whole,
+       and it reached 342 ps at FF on 20 pins. The net comes from placement
+       repair, where its fanout should be split; open
    * - R25
      - With the designed tree, ``core_clk``'s mean insertion fell 26.5 ps
        from global route to the routed layout and ``reg_clk``'s 9.9 ps, so
@@ -259,6 +272,24 @@ Faults and fixes
        global-route estimate does not see. Which of them belong to
        ``reg_clk`` was not counted.
      - medium
-     - Balance ``reg_clk``'s registers against ``core_clk``'s mean, with
-       room for the route's shift.
-     - open
+     - After the balance on global-route wires, the ``reg_clk`` delay chain
+       at its pin is set again so that the gap lies at 8 ps within 8 ps at
+       global route (``CLOCK_ROUTED_GAP``), about half of r12's shift over
+       the route above 0.
+     - run r13: -15.1 ps after the ``core_clk`` balance, 10.1 ps at global
+       route after one chain buffer was removed, and -5.5 ps at SS and
+       +9.0 ps at FF on the routed layout. The cause of the shift was not
+       checked
+   * - R26
+     - OpenROAD's ``repair_timing -setup``, with the wires kept and only
+       same-footprint moves, stopped with a segmentation fault on the
+       routed databases of r12 and r13 whenever it found an endpoint under
+       the ECO's 5 ps setup margin (one at 1.1 ps in r13), so the record run
+       of r13 stopped in the ECO.
+     - high
+     - With the wires kept, the ECO repairs setup by faster
+       threshold-voltage twins in its own script, one cell at a time until
+       the path meets the margin, undone where hold falls under its margin.
+       The crash itself is not explained.
+     - run r13: one cell swapped, setup +1.1 to +5.4 ps at SS in the flow's
+       timing

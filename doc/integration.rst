@@ -62,59 +62,131 @@ Placement and routing
 
 - The macro is 259.632 x 174.960 um (CLASS BLOCK). The route check below
   places it in R0, on the parent's row grid.
-- Signal pins are on M4 on the west and east edges and on M5 on the north
-  edge. The south edge has no pins.
+- Signal pins are 24 nm wide and sit on M4 on the west and east edges and
+  on M5 on the north edge. The south edge has no pins. The LEF gives each
+  pin's position; the groups are:
+
+  ============================================  =====  =====  ===================
+  pins                                          edge   layer  span (um)
+  ============================================  =====  =====  ===================
+  ``s_mono_*``, ``s_color_*`` (40 pins)         west   M4     y 144.6 to 170.9
+  ``m_luma_*`` (20 pins)                        east   M4     y 144.6 to 146.4
+  ``core_clk``, ``reg_clk``                     north  M5     x 128.844, 130.764
+  ``core_rst_n``, ``reg_rst_n``                 north  M5     x 129.804, 125.388
+  ``s_axil_*`` (98 pins)                        north  M5     x 125.6 to 255.6
+  ``scan_en``, ``scan_out[15:0]``               north  M5     x 125.5 to 134.2
+  ``scan_in[15:0]``                             north  M5     x 251.6 to 253.1
+  ============================================  =====  =====  ===================
+
 - The LEF blocks M1 to M9 over the whole footprint. The parent must not
   route across the macro, and reaches each signal pin from outside along
-  the pin's own track. A parent placed and routed around the abstract with
-  OpenROAD reaches every sampled pin with no violation (runs r08 and
-  r10, ``tests/views/lef_route.tcl``, part of ``make views-check``).
+  the pin's own track. No halo is needed beyond the footprint: a parent
+  placed and routed around the abstract with OpenROAD reaches every
+  sampled pin with no violation (runs r08 and r10,
+  ``tests/views/lef_route.tcl``, part of ``make views-check``).
 - VDD and VSS are 12 stripes each on M9, 1.6 um wide and 21.6 um apart,
   each VSS stripe 3.2 um west of a VDD stripe, from 2.151 to 172.809 um in
-  height. The parent's M9 straps over the macro should take the x
-  positions of the LEF, so that they join the block's stripes.
+  height. They are the top of the block's M8 and M9 mesh. The parent's M9
+  straps over the macro should take the x positions of the LEF, so that
+  they join the block's stripes.
 
-Timing
+Clocks
 ------
 
 Both clocks enter at the middle of the north edge. ``reg_clk`` is divided
-from ``core_clk`` outside the block and must arrive phase aligned with it,
-because every path between the two clocks is timed as a synchronous path.
-The block's two trees are built to one latency target (insertion 298.0 ps for
-``core_clk`` and 308.2 ps for ``reg_clk`` at SS, run r10), and the timing
-models include that insertion in their port arcs. The parent should time
-the block with the models and propagated clocks.
+from ``core_clk`` outside the block and must arrive at the block's pin in
+phase with ``core_clk`` (rising edges aligned, every second ``core_clk``
+edge), because every path between the two clocks is timed as a synchronous
+path. Inside, each clock has its own tree, and both are built to one mean
+insertion delay. The timing models include the insertion in their port
+arcs, so the parent times the block with propagated clocks and needs no
+latency of its own for it. On the signed-off layout (run r10) the mean
+insertion at SS is 298.0 ps for ``core_clk`` and 308.2 ps for ``reg_clk``,
+with 77.2 ps of ``core_clk`` register skew. The FF figures of that run were
+not read out; the FF model carries them in its arcs.
+
+Port budgets
+------------
 
 The block's own SDC counts each port budget from the mean clock arrival at
 the port registers, with the procedure ``at_mean_arrival`` of the sign-off
-installation. It is given for reference and for a rerun of the
-block's sign-off, not for use in the parent.
+installation. It is given for reference and for a rerun of the block's
+sign-off, not for use in the parent. The budgets that the block was signed
+off with are:
 
-Both resets are synchronous and active low. Each also gates the ready and
-valid outputs of its own interfaces without a register (``core_rst_n`` the
-stream readies and ``m_luma_tvalid``, ``reg_rst_n`` the register interface's
-readies and valids), so the models have combinational arcs from the reset
-pins to those outputs. The block budgets 250 ps of input delay for each
-reset.
+==================================================  ==============  ==============
+ports                                               func            shift
+==================================================  ==============  ==============
+pixel inputs and ``m_luma_tready`` (``core_clk``)   330 ps max      3,000 ps max
+luma outputs and stream readies (``core_clk``)      375 ps max      3,000 ps max
+``scan_in``, ``scan_out`` (clock of the chain)      330 / 375 ps    3,000 ps
+AXI4-Lite inputs and outputs (``reg_clk``)          830 ps max      3,000 ps max
+``core_rst_n``, ``reg_rst_n``                       250 ps max      3,000 ps max
+every input and output, min                         0 ps            0 ps
+==================================================  ==============  ==============
+
+The shift budgets are those of a 100 MHz test clock.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each can be asserted alone
+(specification, Reset of one domain). ``core_rst_n`` clears the bands,
+the pipeline, the status bits and the frame counters and leaves the
+registers as they are. ``reg_rst_n`` restores the register defaults and
+clears the status bits, and frames in flight keep their captured
+configuration. Each reset also gates the ready and valid outputs of its own
+interfaces without a register (``core_rst_n`` the stream readies and
+``m_luma_tvalid``, ``reg_rst_n`` the register interface's readies and
+valids), so the models have combinational arcs from the reset pins to
+those outputs. These outputs are low while the pin is low and in the first
+cycle after it rises, and from the second cycle transfers are accepted
+(interface specification, Clocks and resets), so a reset needs its clock
+running.
 
 Slew and load limits are in the models: 320 ps on every input, the
 standard cells' own limit, and on each timed output the load at which its
-slowest transition reaches 320 ps, at most the model's last load point
-(54.6 to 183.8 fF at SS, run r10).
+slowest transition reaches 320 ps, at most the model's last load point.
 
 Test
 ----
 
-Scan shift runs at 100 MHz (``shift.sdc``), with ``scan_en`` high. Chains
-0 to 14 shift on ``core_clk`` and chain 15 on ``reg_clk``. The scan flops
-have only an inverted output, so a chain inverts its data an odd or even
-number of times, as the chain file says. ``scan_en`` is also the clock
-gates' test enable and must be held low in functional mode.
+Scan shift runs at 100 MHz (``shift.sdc``), with ``scan_en`` high. The
+scan flops have only an inverted output, so a chain inverts its data once
+per flop:
+
+=========  ==========  ======  ========================
+chains     clock       flops   inversions from in to out
+=========  ==========  ======  ========================
+0 to 14    core_clk    1,061   odd (chains 0, 3, 6, 9, 12)
+           or 1,062            even (the others)
+15         reg_clk     84      even
+=========  ==========  ======  ========================
+
+``ieper_dpe.scan_chains`` lists every chain's flops in shift order.
+``scan_en`` is also the clock gates' test enable and must be held low in
+functional mode. No chain mixes the clocks, so the block has no lockup
+latch.
 
 Power
 -----
 
 The workload run draws 97.6 mW at TT (estimate, run r10). With 3.5 mW for
 each SRAM, the worst static IR drop inside the block is 2.54% of the supply
-(estimate, run r10). The drop of the parent's grid adds to the block's, so
-the chip's IR budget must leave the block that share.
+on VDD and 2.41% on VSS (estimate, run r10). The drop of the parent's grid
+adds to the block's, so the chip's IR budget must leave the block that
+share, and the 3% limit of the requirements is met only if the parent's
+own drop at the block's M9 stripes stays under the difference.
+
+SRAMs
+-----
+
+The eight ``fakeram_256x128`` instances come from the platform: its LEF and
+its Liberty, which has only a typical corner. The parent must merge the
+SRAM layout into the GDS, where the block holds only references to an empty
+cell of that name, and use the same LEF for its own checks. Paths into and
+out of the SRAMs are timed at SS and FF with the typical SRAM data and a
+10% derate on the SRAM (against 5% on the cells), so their slack is an
+estimate. The SRAM clocks are taken 48.8 to 60.9 ps ahead of their bank
+registers at FF (run r10), for the SRAM model's 50 ps of input hold, and a
+real SRAM with other hold needs this checked again.

@@ -275,7 +275,8 @@ core_clk minus reg_clk mean insertion          within 25 ps
 SRAM clock ahead of its bank registers, FF     30 to 70 ps
 =============================================  ====================
 
-The skew bar is a tenth of the core_clk period and the insertion bar is the
+The skew bar is a tenth of the core_clk period, and 50 ps for the designed
+tree below, which reached 40.9 ps at SS on run r13. The insertion bar is the
 setup uncertainty. The SRAM model needs 50 ps of hold on its inputs, so each
 SRAM clock is taken from the tree about 50 ps ahead of the registers that
 drive it, and 20 ps either side is allowed. The SRAM's clock buffer is tried
@@ -289,20 +290,41 @@ matching schedule, with ``scan_en`` as their test enable. The color-to-mono
 lanes are gated off during the 16 margin blocks of every band.
 
 The signed-off layout (run r10) uses the tree builder's own tree below the
-pin. A tree designed from the floorplan is in trial (run r11, to global route
-only): an H-tree from the ``core_clk`` pin to 16 taps, three buffers and the
-same wire length each from the root, with the lower taps in the bank-register
-channels, the upper ones over the slice-column groups and the east column on
-the east strip. Clock gates sit at the centre of their registers and are
-copied per tap when their registers spread over several taps, and every group
-of registers that is early on the latest by more than a buffer's delay is
-delayed in front of its branch. It reached 44.8 ps of skew at SS at the tree
-stage and 55.8 ps at global route (run r11), and 49.7 ps on the routed layout
-(run r12, not signed off). Its aim is 40 ps. With it the skew target is 66 ps
-(``CLOCK_SKEW_LIMIT``), and it becomes the target above once the tree signs
-off. On run r12 its ``core_clk`` insertion moved 26.5 ps earlier from global
-route to the routed layout and ``reg_clk``'s 9.9 ps, which broke the 25 ps
-insertion target, so ``reg_clk`` has to join the balance.
+pin. The closure flow, not yet signed off, has a tree designed from the
+floorplan (``flow/clock_trunk.tcl``, ``CLOCK_TREE=trunk``). An H-tree runs from the ``core_clk`` pin to 16 taps,
+three buffers and the same wire length each from the root, with the lower
+taps in the bank-register channels, the upper ones over the slice-column
+groups and the east column on the east strip. The tree builder makes only
+the local trees below the taps and the clock gates. Clock gates sit at the
+centre of their registers and are copied per tap when their registers
+spread over several taps. At the tree stage every group of registers that
+is early on the latest by more than a buffer's delay is delayed in front of
+its branch. At global route the tree is balanced again on the routed
+estimate, into a 36 ps window at SS (``CLOCK_ROUTED_SKEW``), by resizing,
+removing or adding delay buffers with measured steps of 2 to 25 ps.
+
+``reg_clk`` has its own small tree with a chain of delay buffers at its pin
+that matches its mean insertion to ``core_clk``'s. After the balance at
+global route the chain is set again so that ``core_clk`` minus ``reg_clk``
+lies at 8 ps (``CLOCK_ROUTED_GAP``), because the route moves ``core_clk``
+earlier than ``reg_clk`` along its long trunk wires (16.6 ps more on run
+r12).
+
+=============================================  ==============  ==============
+designed tree, run r13 (not signed off)        SS              FF
+=============================================  ==============  ==============
+``core_clk`` skew, tree stage                  43.6 ps         26.1 ps
+``core_clk`` skew, global route                39.0 ps         32.0 ps
+``core_clk`` skew, routed                      40.9 ps         32.7 ps
+``core_clk`` mean insertion, routed            398.9 ps        245.2 ps
+``reg_clk`` mean insertion, routed             404.4 ps        236.2 ps
+SRAM clocks ahead of their bank registers      55.2 to 85.9    38.4 to 55.3
+=============================================  ==============  ==============
+
+The aim was 40 ps of skew at SS. What is left sits between register groups
+that no change of their branch brings into the window at global route (the
+lane 8 and 9 leaves of the color-to-mono array, 3 to 4 ps late), and in the
+route's shift of whole branches against the estimate.
 
 On a common tree the bank registers would give about 25 ps of hold at the
 SRAM inputs at FF (an estimate, from the typical-only SRAM model, found in the
@@ -321,7 +343,10 @@ as well. A cell on a path with less than 5 ps of hold slack moves one
 threshold voltage slower (SLVT to LVT, LVT to RVT). Its layout differs only
 in the threshold implant, so no wire changes. The
 flop at the end of the path is moved only when no cell before it can be, and
-only where setup keeps 30 ps at SS. In run r08 this put 54 logic cells (44 of
+only where setup keeps 30 ps at SS. A path under the 5 ps setup margin
+gets faster twins (RVT to LVT, LVT to SLVT, flops excepted), one cell at a
+time until it meets the margin, and a swap is undone where hold falls under
+its margin. In run r08 this put 54 logic cells (44 of
 them buffers) and 4 flops on RVT, on the paths with less than 5 ps of hold
 slack in the flow's own timing, and in run r10 7 buffers and 2 flops. An ECO route of this die took 9,025 s (run
 r06) against 10,739 s for the first route (run r05), which is why the ECO

@@ -18,7 +18,8 @@ views, the whole sign-off command (`SIGNOFF PASS`) and the project's own
 checks, which all pass, and recorded `runs/signoff.csv`. The design is one
 level, so its own timing is its flat timing. Later commits keep run
 r10's flow as the default (run r10 record). The ECO's rule change of run
-r12 rebuilds r10's ECO database byte-identical. The committed views in
+r12 rebuilt r10's ECO database byte-identical; its later setup change has
+not been run on r10's database. The committed views in
 `views/` are r10's.
 
 The RTL is frozen at commit `e138b9c`. The outline and measured areas are
@@ -26,23 +27,25 @@ in the specification, section RTL freeze. The outline is also a goal of the
 limits (die area at most 45,426 um2; r10's die is 45,425.2 um2), and the
 floorplan takes it as fixed.
 
-**Closure flow: not signed off.** A clock tree designed from the
-floorplan, synthesis without ABC's fanout buffers, hold margins by path
-class, spaced rail vias and jemalloc for the router are in the flow as make
-variables. Run r12 took them from a clean checkout through sign-off:
-`SIGNOFF FAIL` on hold (-6.8 ps at FF on 37 scan paths), on max slew (one
-net at 338 ps against 320 ps) and on the project's clock insertion gap
-check (-29.9 ps against 25 ps). Skew fell to 49.7 ps from r10's 77.2 ps,
-placed cells to 97,768 from 104,913, and the route to 2.3 hours and
-23 GB from 3.7 hours and 42 GB (run r12 record). The flow is selected with
+**Closure flow: not signed off after its two full runs.** A clock tree
+designed from the floorplan with a second balance on global-route wires,
+synthesis without ABC's fanout buffers, hold margins by path class, spaced
+rail vias and jemalloc for the router are in the flow as make variables.
+Run r12 failed on hold, max slew and the clock insertion gap. Run r13, with
+the fixes for those, failed on max slew alone: one 110-load net from
+placement repair reached 342 ps at FF against 320 ps (`SIGNOFF FAIL`, 28
+checks passed, every own check passed). It reached 40.9 ps of `core_clk`
+skew at SS against r10's 77.2 ps, an insertion gap of -5.5 ps, and a route
+peak of 23 GB against 42 GB (run r13 record). As the closure's rule asks,
+main keeps run r10's flow as its default. The closure flow is selected with
 
-    make signoff CLOCK_TREE=trunk SYNTH_ABC_SCRIPT=flow/abc.script HOLD_MARGIN=5 \
+    make signoff CLOCK_TREE=trunk SYNTH_ABC_SCRIPT=flow/abc.script HOLD_MARGIN=10 \
       PORT_HOLD_MARGIN=25 RAIL_CUT_PITCH=0.432 ROUTE_THREADS=12 \
-      ROUTE_MALLOC=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 CLOCK_SKEW_LIMIT=66
+      ROUTE_MALLOC=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 CLOCK_SKEW_LIMIT=50 \
+      CLOCK_ROUTED_SKEW=36 ROUTE_SLEW_MARGIN=10
 
 in a build folder of its own: the stage stamps follow file contents, not
-make variables, so a folder built with the defaults is not rebuilt. The
-second run adds `CLOCK_ROUTED_SKEW=36 ROUTE_SLEW_MARGIN=10` (open items).
+make variables, so a folder built with the defaults is not rebuilt.
 
 ## Targets and measured results
 
@@ -120,38 +123,39 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- The closure flow does not sign off (run r12). Its three misses, each
-  with its cause and the fix for the second run:
-  - Hold -6.8 ps at FF on 37 direct QN to SI scan paths. The ECO swapped
-    the capturing flops, which does not help. It now swaps the launching
-    flop, and undoes a swap that leaves its path under the setup margin.
-    Rerun as a stage on r12's route it left one endpoint at -1.0 ps at FF
-    (from 37 at -6.8 ps). Without the undo it stopped with a crash inside
-    OpenROAD's setup repair, not explained.
-  - Max slew 338 ps at FF on one 110-load net from placement repair. It
-    needs a slew margin in the global-route repair (`ROUTE_SLEW_MARGIN`),
-    which at 10% split that net at global route on r12's tree; not routed.
-  - `core_clk` minus `reg_clk` mean insertion -29.9 ps at SS against the
-    project's 25 ps: the route moved `core_clk` 26.5 ps earlier and
-    `reg_clk` 9.9 ps. The balance leaves `reg_clk` out.
-- The designed tree reaches 49.7 ps of `core_clk` skew at SS on the routed
-  layout (run r12), against an aim of 40 ps. A balance on global-route
-  wires (`CLOCK_ROUTED_SKEW`) reached 34.9 ps at global route on r12's
-  tree and is not yet routed.
+- The closure flow does not sign off (runs r12 and r13). In r13 the one
+  miss is max slew, 342 ps at FF on 20 inputs of a 110-load net that
+  placement repair built with one BUFx10. The 10% slew margin at global
+  route split that net on r12's tree but not on r13's. Its fanout should
+  be split where it is made, in placement repair. An ECO with wires
+  (`ECO_WIRES=1`) split it with one buffer on r13's route, but the router's
+  first pass over the die then found 1,683 violations on wires that the ECO
+  had kept, and the run was stopped.
+- OpenROAD's `repair_timing -setup` crashed (signal 11) in the ECO on the
+  routed databases of r12 and r13 whenever it had work. The ECO now repairs
+  setup by its own threshold-voltage swaps. The crash is not explained. The
+  changed ECO has not been run on run r10's database on this machine (its
+  databases are gone), so r10's byte-identical ECO result is not shown for
+  it again.
+- The designed tree reaches 40.9 ps of `core_clk` skew at SS on the routed
+  layout (run r13), against an aim of 40 ps.
+- The incremental wire ECO is not finished. By its source, the router skips
+  nets that have wires in its first three passes, but it still works over
+  the whole die, and on r13's route it found violations on kept wires.
 - The worst hold path of r10 is the scan_in[14] port path, with 4.1 ps at
   FF. The flow's own timing reads it about 4.6 ps worse than sign-off
   (run r08).
-- The hold ECO with buffers (`ECO_WIRES=1`) reworks the whole die in the
+- The hold ECO with buffers (`ECO_WIRES=1`) reworked the whole die in the
   router (2.5 hours in run r06). In the stopped ECO of run r07, with 44
   nets to route again, the router read 1,017,989 route guides, those of
-  every net. An incremental route of only the changed nets is being
-  written and has not worked yet.
+  every net.
 - A whole `make signoff` takes about 5 hours with the default flow and
-  about 4 hours with the closure settings (run r12).
+  4 to 4.5 hours with the closure settings (runs r12 and r13).
 - The 15 ps hold margin of the default flow added about 5,500 hold buffers
   (104,913 placed cells against the planned 50,000, runs r01 and r10; the
   specification carries the corrected figure). The closure flow places
-  97,768 (run r12).
+  97,768 with 5 ps on register paths (run r12) and 100,216 with 10 ps
+  (run r13).
 - The Liberty views carry the SRAM's typical-only timing at both corners.
   Their slew and load limits (320 ps on inputs, and on each output the
   load at which its model's transition reaches 320 ps) come from the
