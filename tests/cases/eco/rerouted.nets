@@ -1,0 +1,2 @@
+n_d
+eco_hold_0_net
