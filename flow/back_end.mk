@@ -59,6 +59,34 @@ $(BUILD)/reports/final.hold: $(BUILD)/final.odb flow/report_hold.tcl
 .PHONY: hold-classes
 hold-classes: $(BUILD)/reports/9_grt.hold $(BUILD)/reports/final.hold
 
+# WIRE ECO
+# A change from a Tcl file on a routed database, with only the nets that it touches routed again. The stage writes to
+# ECO_BUILD alone, and the routed DEF before and after are compared net by net. The database is not rebuilt for it.
+ECO_DB ?= $(BUILD)/final.odb
+ECO_EDIT ?= tests/cases/eco/hold_buffers.tcl
+ECO_BUILD ?= build/eco_wires
+ECO_SPEF ?=
+# changed: the router reads the route guides of the rerouted nets only. all: every net's guides, as the ECO stage.
+ECO_ROUTE_GUIDES ?= changed
+
+.PHONY: eco-wires check-compare-routes
+eco-wires:
+	@test -f $(ECO_DB) || { echo "eco-wires: no $(ECO_DB)"; exit 1; }
+	mkdir -p $(ECO_BUILD)
+	rm -f $(ECO_BUILD)/eco_wires.odb $(ECO_BUILD)/eco_wires_failed.odb $(ECO_BUILD)/after.def $(ECO_BUILD)/eco_wires.rpt
+	ECO_DB=$(ECO_DB) ECO_EDIT=$(ECO_EDIT) ECO_BUILD=$(ECO_BUILD) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_GUIDES=$(ECO_ROUTE_GUIDES) \
+	  /usr/bin/time -f "eco-wires: %e s, %M kB" -a -o $(ECO_BUILD)/times.txt \
+	  $(OPENROAD) -log $(ECO_BUILD)/eco_wires.log flow/eco_wires.tcl
+	python3 flow/compare_routes.py $(ECO_BUILD)/before.def $(ECO_BUILD)/after.def --rerouted $(ECO_BUILD)/rerouted.nets \
+	  > $(ECO_BUILD)/compare_routes.txt; status=$$?; cat $(ECO_BUILD)/compare_routes.txt; exit $$status
+
+# The comparison passes on a hand-written pair and fails when one untouched net has moved.
+check-compare-routes:
+	python3 flow/compare_routes.py tests/cases/eco/routes_before.def tests/cases/eco/routes_after.def \
+	  --rerouted tests/cases/eco/rerouted.nets
+	! python3 flow/compare_routes.py tests/cases/eco/routes_before.def tests/cases/eco/routes_after_moved.def \
+	  --rerouted tests/cases/eco/rerouted.nets
+
 clean-back-end:
 	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS) \
 	  $(WRITTEN_VIEWS) $(BUILD)/views.manifest
