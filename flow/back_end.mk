@@ -66,15 +66,20 @@ ECO_DB ?= $(BUILD)/final.odb
 ECO_EDIT ?= tests/cases/eco/hold_buffers.tcl
 ECO_BUILD ?= build/eco_wires
 ECO_SPEF ?=
-# changed: the router reads the route guides of the rerouted nets only. all: every net's guides, as the ECO stage.
-ECO_ROUTE_GUIDES ?= changed
+# What the detailed router sees of the nets that keep their wires (all, guides or window), and the margin of the
+# window in um. flow/eco_wires.tcl gives the reasons.
+ECO_ROUTE_SCOPE ?= window
+ECO_WINDOW_MARGIN ?= 30
+# Last detailed route iteration. Iterations 0 to 2 route only the nets without wires.
+ECO_ROUTE_END_ITER ?= 1
 
 .PHONY: eco-wires check-compare-routes
 eco-wires:
 	@test -f $(ECO_DB) || { echo "eco-wires: no $(ECO_DB)"; exit 1; }
 	mkdir -p $(ECO_BUILD)
 	rm -f $(ECO_BUILD)/eco_wires.odb $(ECO_BUILD)/eco_wires_failed.odb $(ECO_BUILD)/after.def $(ECO_BUILD)/eco_wires.rpt
-	ECO_DB=$(ECO_DB) ECO_EDIT=$(ECO_EDIT) ECO_BUILD=$(ECO_BUILD) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_GUIDES=$(ECO_ROUTE_GUIDES) \
+	ECO_DB=$(ECO_DB) ECO_EDIT=$(ECO_EDIT) ECO_BUILD=$(ECO_BUILD) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
+	  ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
 	  /usr/bin/time -f "eco-wires: %e s, %M kB" -a -o $(ECO_BUILD)/times.txt \
 	  $(OPENROAD) -log $(ECO_BUILD)/eco_wires.log flow/eco_wires.tcl
 	python3 flow/compare_routes.py $(ECO_BUILD)/before.def $(ECO_BUILD)/after.def --rerouted $(ECO_BUILD)/rerouted.nets \

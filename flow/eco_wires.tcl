@@ -144,32 +144,103 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# GUIDES
-# With ECO_ROUTE_GUIDES at changed, the router reads the guides of the rerouted nets only. The guides of the other
-# nets are put back after the route, so that the database written is the one read apart from the change.
-set saved_guides [dict create]
-set guides_kept 0
-if {$::env(ECO_ROUTE_GUIDES) ni {changed all}} {
-  fail "ECO_ROUTE_GUIDES is $::env(ECO_ROUTE_GUIDES), not changed or all"
+# ROUTER VIEW
+# In an incremental route the detailed router still builds every routing tile that holds a wire, although it routes
+# only the nets without wires, and every net's route guides go through track assignment. ECO_ROUTE_SCOPE sets what
+# it sees of the nets that keep their wires:
+#   all     every wire and route guide
+#   guides  every wire, and the route guides of the rerouted nets only
+#   window  the wires and guides of the nets that come within ECO_WINDOW_MARGIN um of a rerouted net
+# Whatever is held back is put back after the route: a wire is detached from its net and attached again, so that it
+# is the same object, and a guide is made again from its saved box and layers.
+# A net's extent is the box of its guides and pin cells, since a routed wire stays within a worker of its guides.
+# The margin covers a router worker at its largest clip size (25 gcells of 0.57 um) around a rerouted net, plus
+# such a stray wire.
+set scope $::env(ECO_ROUTE_SCOPE)
+if {$scope ni {all guides window}} {
+  fail "ECO_ROUTE_SCOPE is $scope, not all, guides or window"
 }
+
+proc net_extent {net} {
+  set box {}
+  set rects {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  foreach iterm [$net getITerms] {
+    set rect [[$iterm getInst] getBBox]
+    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set rect [$bterm getBBox]
+    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  foreach rect $rects {
+    if {$box eq ""} {
+      set box $rect
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
+        [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]]
+    }
+  }
+  return $box
+}
+
+proc overlaps {a b} {
+  return [expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] \
+    && [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}]
+}
+
 set keep [dict create]
 foreach name $rerouted {
   dict set keep $name 1
 }
-timed guides_off {
-  foreach net [$block getNets] {
+set margin [expr {round($::env(ECO_WINDOW_MARGIN) * [$block getDbUnitsPerMicron])}]
+set windows {}
+if {$scope eq "window"} {
+  foreach name $rerouted {
+    lassign [net_extent [$block findNet $name]] xl yl xh yh
+    lappend windows [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+  }
+}
+
+set saved_guides [dict create]
+set hidden_wires [dict create]
+set guides_kept 0
+timed view {
+  foreach net [signal_nets $block] {
+    set name [$net getName]
     set guides [$net getGuides]
-    if {![llength $guides]} continue
-    if {[dict exists $keep [$net getName]]} {
+    if {[dict exists $keep $name] || $scope eq "all"} {
       incr guides_kept [llength $guides]
       continue
     }
-    if {$::env(ECO_ROUTE_GUIDES) eq "all"} continue
+    if {$scope eq "window"} {
+      set extent [net_extent $net]
+      set near 0
+      foreach window $windows {
+        if {$extent ne "" && [overlaps $extent $window]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        incr guides_kept [llength $guides]
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        $wire detach
+        dict set hidden_wires $name $wire
+      }
+    }
+    if {![llength $guides]} continue
     set boxes {}
     foreach guide $guides {
       lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper]]
     }
-    dict set saved_guides [$net getName] $boxes
+    dict set saved_guides $name $boxes
     $net clearGuides
   }
 }
@@ -177,19 +248,68 @@ set guides_saved 0
 dict for {name boxes} $saved_guides {
   incr guides_saved [llength $boxes]
 }
-puts "eco_wires: route guides of $guides_kept on rerouted nets, $guides_saved of other nets held back"
+set view_line "router view $scope: route guides of $guides_kept seen, $guides_saved held back;\
+  wires of [dict size $hidden_wires] nets held back"
+puts "eco_wires: $view_line"
 
 # ROUTE
+# The router's checker finds markers in a routed database read back from disk, which the router that wrote it did not
+# count: drt::check_drc on run r13's route found 1,196 (Metal Spacing, EOL keep-out, corner spacing, min width), and
+# the first ECO iteration found 201 in the window around three hold buffers. Left to run, the router rips up
+# untouched nets to clear them, and in the third iteration it stopped on DRT-1231 (a pin without an access point).
+# The route therefore ends at ECO_ROUTE_END_ITER, before the first iteration that rips up nets with wires, and a
+# marker counts against the change only when one of its sources is a rerouted net or a new or moved cell.
+proc read_markers {file} {
+  set markers {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      lappend markers [list $type {}]
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      lset markers end 1 [string map {\\ {}} $sources]
+    }
+  }
+  close $handle
+  return $markers
+}
+
+set violations 0
+set markers_other 0
 if {[llength $rerouted]} {
   timed detailed_route {
-    detailed_route -output_drc $eco_build/drc.rpt -verbose 1
+    detailed_route -output_drc $eco_build/drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)
   }
-  set violations [drt::detailed_route_num_drvs]
+  set markers [read_markers $eco_build/drc.rpt]
+  if {[llength $markers] != [drt::detailed_route_num_drvs]} {
+    fail "[llength $markers] markers in $eco_build/drc.rpt, the router counted [drt::detailed_route_num_drvs]"
+  }
+  set file [open $eco_build/markers.txt w]
+  foreach marker $markers {
+    lassign $marker type sources
+    set ours 0
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $keep $name]} {
+        set ours 1
+      } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $moved $name]} {
+        set ours 1
+      }
+    }
+    if {$ours} {
+      incr violations
+      puts $file "change: $type: $sources"
+    } else {
+      incr markers_other
+      puts $file "other: $type: $sources"
+    }
+  }
+  close $file
 } else {
   puts "eco_wires: no net to route again, detailed route skipped"
-  set violations 0
 }
-timed guides_back {
+timed view_back {
+  dict for {name wire} $hidden_wires {
+    $wire attach [$block findNet $name]
+  }
   dict for {name boxes} $saved_guides {
     set net [$block findNet $name]
     foreach box $boxes {
@@ -202,7 +322,7 @@ timed guides_back {
   }
 }
 set routed [design_is_routed]
-puts "router violations: $violations"
+puts "router violations: $violations on rerouted nets or new cells, $markers_other other markers"
 
 # FILL AGAIN
 if {$fillers} {
@@ -231,8 +351,8 @@ puts $report "nets routed again: [llength $rerouted]"
 foreach name $rerouted {
   puts $report "  $name"
 }
-puts $report "route guides: $guides_kept on rerouted nets, $guides_saved of other nets held back from the router"
-puts $report "router violations: $violations"
+puts $report $view_line
+puts $report "router violations: $violations on rerouted nets or new cells, $markers_other other markers (markers.txt)"
 puts $report "design_is_routed: $routed"
 foreach step $step_times {
   puts $report [format "step %-15s %9.1f s" {*}$step]
