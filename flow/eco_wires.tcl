@@ -205,15 +205,35 @@ if {$scope eq "window"} {
   }
 }
 
+# The router writes back every wire it has read, and on nets with a non-default rule it drops the TAPER of their
+# default-width pieces (run r13: 60 clock nets). A copy of each wire in view is kept detached and attached after the
+# route in place of the one written back; the iterations that run rip up no net with wires.
+set scratch [odb::dbNet_create $block eco_wires_scratch]
+set copied_wires [dict create]
+proc keep_copy {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} return
+  set copy [odb::dbWire_create $::scratch]
+  $copy append $wire
+  $copy detach
+  dict set ::copied_wires [$net getName] $copy
+}
+
 set saved_guides [dict create]
 set hidden_wires [dict create]
 set guides_kept 0
 timed view {
   foreach net [signal_nets $block] {
     set name [$net getName]
+    if {$net eq $scratch} continue
     set guides [$net getGuides]
-    if {[dict exists $keep $name] || $scope eq "all"} {
+    if {[dict exists $keep $name]} {
       incr guides_kept [llength $guides]
+      continue
+    }
+    if {$scope eq "all"} {
+      incr guides_kept [llength $guides]
+      keep_copy $net
       continue
     }
     if {$scope eq "window"} {
@@ -227,6 +247,7 @@ timed view {
       }
       if {$near} {
         incr guides_kept [llength $guides]
+        keep_copy $net
         continue
       }
       set wire [$net getWire]
@@ -234,6 +255,9 @@ timed view {
         $wire detach
         dict set hidden_wires $name $wire
       }
+    }
+    if {$scope eq "guides"} {
+      keep_copy $net
     }
     if {![llength $guides]} continue
     set boxes {}
@@ -244,12 +268,13 @@ timed view {
     $net clearGuides
   }
 }
+odb::dbNet_destroy $scratch
 set guides_saved 0
 dict for {name boxes} $saved_guides {
   incr guides_saved [llength $boxes]
 }
 set view_line "router view $scope: route guides of $guides_kept seen, $guides_saved held back;\
-  wires of [dict size $hidden_wires] nets held back"
+  wires of [dict size $hidden_wires] nets held back, [dict size $copied_wires] kept as copies"
 puts "eco_wires: $view_line"
 
 # ROUTE
@@ -307,7 +332,7 @@ if {[llength $rerouted]} {
   puts "eco_wires: no net to route again, detailed route skipped"
 }
 timed view_back {
-  dict for {name wire} $hidden_wires {
+  dict for {name wire} [dict merge $hidden_wires $copied_wires] {
     $wire attach [$block findNet $name]
   }
   dict for {name boxes} $saved_guides {
