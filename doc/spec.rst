@@ -354,6 +354,17 @@ does not add hold buffers. The hold swaps and the setup repair run in
 rounds until a round changes no cell, at most four, and the stage fails if
 the fourth still changes one.
 
+A change that needs wires, such as a hold buffer or a metal fix, is made by
+the wire ECO stage (``make eco-wires``) from a Tcl file of edits on a routed
+database, in a folder of its own. Every placed cell is locked while the
+new cells are legalized, and only the nets whose pins changed or whose
+cells are new lose their wires. The router sees only the nets within 30 um
+of those, and its route ends after iteration 1, because the later
+iterations rip up nets that have wires. The stage fails on a router marker
+that involves a changed net or a new cell, and the routed DEF is compared
+with the one before, net by net. Three hold buffers on run r13's route
+routed this way in 33 minutes at 4 threads (run r13c).
+
 Band timeline
 -------------
 

@@ -12,3 +12,4 @@ r10,4844498,make signoff from a clean checkout: every stage to GDS and sign-off,
 r11,"1a240b0 (balance written as a procedure after the run)",clock tree and global route (designed tree; trial),+0.1,0,+5.0,0,not run,13834,"r11b: H-tree trunk to 16 taps, gates at their registers, 304 balance buffers; synthesis without ABC fanout buffers; hold margin 5 ps, 25 ps on port paths; core_clk skew 44.8 ps SS at the tree stage, 55.8 at global route (r10 77.6); 2,545 + 84 hold buffers at the tree stage (r10 8,517); 97,662 cells"
 r12,9197cb4,make signoff from a clean checkout with the closure flow (designed tree; first of two runs),+12.6,0,-6.8,0,0,13844,"SIGNOFF FAIL: hold -6.8 ps at FF on 37 direct QN-to-SI scan paths, max slew 338 ps at FF on one 110-load net, own check insertion gap -29.9 ps (faults check fails through it); core_clk skew 49.7 ps SS (r10 77.2); 97,768 cells (r10 104,913); route 8198 s, 23.3 GB (r10 13492 s, 42.2 GB) with spaced rail vias and jemalloc; IR 2.46% and power 93.2 mW (estimates)"
 r13,c95cdb7 then fcf5025,make signoff from a clean checkout with the closure flow (second run); ECO and later stages again after the ECO crash,+5.4,0,+5.1,0,0,14021,"SIGNOFF FAIL: max slew 342 ps at FF on 20 pins of one 110-load net from placement repair (electrical), 28 checks passed; ECO first stopped in OpenROAD setup repair (signal 11), replaced by own threshold-voltage swaps; core_clk skew 40.9 ps SS (r12 49.7), insertion gap -5.5 ps SS; 100,216 cells; route 10649 s, 23.4 GB; IR 2.48% and power 93.3 mW (estimates)"
+r13c,b73452f,incremental wire ECO on r13's route (three planted hold buffers),not read,not read,not read,not read,not run,14021,"6 nets routed again with the router's view limited to nets within 30 um and its route ended after iteration 1; 0 markers on the changed nets, 201 read-back markers on kept nets; every other net's wires kept (compare_routes PASS); 1982 s and 18.0 GB at 4 threads; no sign-off on the result"

@@ -139,16 +139,16 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   it again.
 - The designed tree reaches 40.9 ps of `core_clk` skew at SS on the routed
   layout (run r13), against an aim of 40 ps.
-- The incremental wire ECO is not finished. `make eco-wires` applies a
-  change from a Tcl file (`tests/cases/eco/hold_buffers.tcl`, three hold
-  buffers) to a routed database in its own folder, takes the wires off the
-  touched nets only, routes, and compares the routed DEF before and after
-  (`flow/compare_routes.py`, seen failing on a moved net by
-  `make check-compare-routes`). It has not yet routed a change clean on this
-  die: by its source the router skips nets with wires in its first three
-  passes but still works over the whole die, and on r13's route it reported
-  violations on wires that had been kept (87 to 124 part-way through a pass
-  with three buffers, 1,683 with the ECO's slew buffer).
+- The incremental wire ECO (`make eco-wires`) is shown only on run r13's
+  route, which is not signed off (run r13c). Three planted hold buffers
+  routed with no router marker on the six changed nets, and every other
+  net kept its wires in the routed DEF, in 33 minutes at 4 threads and
+  18 GB. The router is shown only the nets within 30 um of the change and
+  stops before the iteration that would rip up kept nets, because the
+  route read back from disk carries 1,196 markers of the router's own
+  checker (201 in that window) that the sign-off DRC does not find. No
+  sign-off was run on the changed database, and the cause of those
+  markers is not known.
 - The worst hold path of r10 is the scan_in[14] port path, with 4.1 ps at
   FF. The flow's own timing reads it about 4.6 ps worse than sign-off
   (run r08).
