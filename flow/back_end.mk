@@ -23,10 +23,12 @@ $(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb $(call stamp,flow/global_route.tcl flow/b
 # ROUTE_MALLOC names an allocator for the router, such as jemalloc, which returns the memory of each finished batch of
 # workers. With the C library's allocator the process keeps it and grows from batch to batch (41.2 GB in run r10,
 # 22.7 GB with jemalloc and spaced rail vias in run r12). The result repeats at a fixed ROUTE_THREADS.
+# The stage scripts set their thread count from THREADS, so the router gets ROUTE_THREADS through it. Before that,
+# runs r12 to r14 asked for 12 and routed at 8.
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(call stamp,flow/detail_route.tcl) $(BACK_END)
 	@test -z "$(ROUTE_MALLOC)" -o -f "$(ROUTE_MALLOC)" || { echo "route: no $(ROUTE_MALLOC)"; exit 1; }
-	LD_PRELOAD=$(ROUTE_MALLOC) $(TIMED) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
+	THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(TIMED) openroad -no_init -no_splash -exit \
+	  -threads $(ROUTE_THREADS) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, and only the nets that changed are routed again.
 $(BUILD)/11_eco.odb: $(BUILD)/10_route.odb $(call stamp,flow/eco.tcl flow/eco.config flow/rvt.tcl) $(BACK_END)

@@ -6,7 +6,7 @@ views, the sign-off command and the project's own checks: the designed
 clock tree, synthesis without ABC's fanout buffers (``flow/abc.script``),
 hold margins of 5 ps on register paths and 25 ps on input port paths, and
 two changes for the router, M1-M2 rail vias at a 0.432 um pitch and the
-router on jemalloc at 12 threads.
+router on jemalloc at 12 threads (8 in fact, see below).
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
 ``9197cb4``, where these settings were the defaults, with an empty build
@@ -145,7 +145,11 @@ router from a 41.2 GB peak to 22.7 GB, and memory fell back between batches
 Iteration 0 left 22,656 violations and iteration 3 156 (r10: 364), and the
 route ended with 0. At 12 threads the first two iterations took as long as
 at 8 in run r10 (26 and 37 minutes), so the thread count gained little; the
-late iterations took less time because fewer violations were left. A
+late iterations took less time because fewer violations were left. (Found
+in run r14: the router ran at 8 threads here, since the stage scripts set
+the thread count from ``THREADS``, which overrode the 12 of
+``ROUTE_THREADS``. That is why the first iterations took as long as in
+r10.) A
 placement-stage analysis with OpenROAD's own drop analysis (uniform
 activity, supplies on all straps) read 24.0 mV mean drop with spaced vias
 against 24.5 mV on run r10's placement. The sign-off IR check reads 2.46%.

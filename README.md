@@ -40,7 +40,7 @@ peak of 23 GB against 42 GB (run r13 record). As the closure's rule asks,
 main keeps run r10's flow as its default. The closure flow is selected with
 
     make signoff CLOCK_TREE=trunk SYNTH_ABC_SCRIPT=flow/abc.script HOLD_MARGIN=10 \
-      PORT_HOLD_MARGIN=25 RAIL_CUT_PITCH=0.432 ROUTE_THREADS=12 \
+      PORT_HOLD_MARGIN=25 RAIL_CUT_PITCH=0.432 ROUTE_THREADS=8 \
       ROUTE_MALLOC=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 CLOCK_SKEW_LIMIT=50 \
       CLOCK_ROUTED_SKEW=36 ROUTE_SLEW_MARGIN=10
 
