@@ -11,8 +11,8 @@ did not reach were not reviewed.
 A second reading of the plan added R12 to R16. Each was turned into a directed
 test or an assertion and run on the design as it stands. R17 was found by the
 first placement run. R18 to R22 came from reading the signed-off run r10, its
-records and its stage scripts, and R23 to R26 from the closure runs r12 and
-r13.
+records and its stage scripts, and R23 to R26 from the closure runs r12,
+r13 and r14.
 
 Faults and fixes
 ----------------
@@ -191,8 +191,10 @@ Faults and fixes
        at SS and 32.7 ps at FF on the routed layout (run r13). The aim of
        40 ps is missed by 0.9 ps. The lane 8 and 9 leaves of the
        color-to-mono array stay 3 to 4 ps late, where no change of their
-       branch fits the window. The designed tree's skew limit is 50 ps. It
-       is not the default until a run with it signs off
+       branch fits the window. The designed tree's skew limit is 50 ps.
+       Run r14: 34.1 ps at global route, 36.5 ps at SS and 29.9 ps at FF
+       routed, within the aim. It is not the default until a run with it
+       signs off
    * - R19
      - Hold is repaired with a 15 ps margin on every path: 8,517 hold
        buffers at the tree stage (run r10), while the loss from global route
@@ -207,7 +209,13 @@ Faults and fixes
        lost about 8 ps, to -6.8 ps on 37 direct QN to SI paths. Run r13,
        with 10 ps: 4,599 + 74 hold buffers at the tree stage, hold +9.4 ps
        at FF at global route and -0.0 ps on one endpoint after the route,
-       which the ECO's 42 swaps took to +5.1 ps
+       which the ECO's 42 swaps took to +5.1 ps. Run r14: hold +9.8 ps at
+       FF at global route, but -5.5 ps at FF at sign-off on the port path
+       from ``scan_in[14]``, whose flop is clocked 34.4 ps after the port
+       budget's reference register and got no hold buffer at global route.
+       The flow picks that reference register when it reads the SDC,
+       before its parasitics, and the sign-off with the route's; that the
+       two picks differ is likely, not checked. Open
    * - R20
      - Synthesis leaves 4,729 buffers (run r01 counted about 4,400), which
        serve no function: fanout trees from ABC's ``buffer -c``.
@@ -261,7 +269,10 @@ Faults and fixes
        needs splitting; a 10% margin at global route on r12's tree split
        the net on r12's tree. On run r13's tree the margin left it whole,
        and it reached 342 ps at FF on 20 pins. The net comes from placement
-       repair, where its fanout should be split; open
+       repair, where its fanout should be split. Run r14, with a fanout
+       limit of 64 and a 10% slew margin in placement repair
+       (``REPAIR_MAX_FANOUT``, ``REPAIR_SLEW_MARGIN``): 937 buffers on 44
+       nets, no net over 64 loads, and max slew met at sign-off
    * - R25
      - With the designed tree, ``core_clk``'s mean insertion fell 26.5 ps
        from global route to the routed layout and ``reg_clk``'s 9.9 ps, so

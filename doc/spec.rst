@@ -276,7 +276,7 @@ SRAM clock ahead of its bank registers, FF     30 to 70 ps
 =============================================  ====================
 
 The skew bar is a tenth of the core_clk period, and 50 ps for the designed
-tree below, which reached 40.9 ps at SS on run r13. The insertion bar is the
+tree below, which reached 36.5 ps at SS on run r14. The insertion bar is the
 setup uncertainty. The SRAM model needs 50 ps of hold on its inputs, so each
 SRAM clock is taken from the tree about 50 ps ahead of the registers that
 drive it, and 20 ps either side is allowed. The SRAM's clock buffer is tried
@@ -311,20 +311,20 @@ earlier than ``reg_clk`` along its long trunk wires (16.6 ps more on run
 r12).
 
 =============================================  ==============  ==============
-designed tree, run r13 (not signed off)        SS              FF
+designed tree, run r14 (not signed off)        SS              FF
 =============================================  ==============  ==============
-``core_clk`` skew, tree stage                  43.6 ps         26.1 ps
-``core_clk`` skew, global route                39.0 ps         32.0 ps
-``core_clk`` skew, routed                      40.9 ps         32.7 ps
-``core_clk`` mean insertion, routed            398.9 ps        245.2 ps
-``reg_clk`` mean insertion, routed             404.4 ps        236.2 ps
-SRAM clocks ahead of their bank registers      55.2 to 85.9    38.4 to 55.3
+``core_clk`` skew, tree stage                  51.9 ps         27.6 ps
+``core_clk`` skew, global route                34.1 ps         27.3 ps
+``core_clk`` skew, routed                      36.5 ps         29.9 ps
+``core_clk`` mean insertion, routed            392.8 ps        241.1 ps
+``reg_clk`` mean insertion, routed             404.1 ps        236.0 ps
+SRAM clocks ahead of their bank registers      46.8 to 85.6    33.5 to 53.6
 =============================================  ==============  ==============
 
-The aim was 40 ps of skew at SS. What is left sits between register groups
-that no change of their branch brings into the window at global route (the
-lane 8 and 9 leaves of the color-to-mono array, 3 to 4 ps late), and in the
-route's shift of whole branches against the estimate.
+The aim was 40 ps of skew at SS, which run r14 meets and run r13 missed
+by 0.9 ps. What is left sits between register groups that no change of
+their branch brings into the window at global route, and in the route's
+shift of whole branches against the estimate.
 
 On a common tree the bank registers would give about 25 ps of hold at the
 SRAM inputs at FF (an estimate, from the typical-only SRAM model, found in the

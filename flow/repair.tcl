@@ -7,7 +7,18 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 hold_slvt
 buffer_ports -inputs -outputs
-repair_design
+# A 110-load net that repair built with one BUFx10 was 195 ps by placement estimate and 342 ps at FF once routed (run
+# r13, limit 320). Wide nets are split here, where they are made, rather than on the estimate's slew.
+if {$::env(REPAIR_MAX_FANOUT) > 0} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
+# Repair to the limit itself left 102 scan-enable and fanout-tree pins up to 1.5 ps over it after legalization (run
+# r14's first start), so a margin is kept here as at global route.
+set slew_margin {}
+if {$::env(REPAIR_SLEW_MARGIN) > 0} {
+  set slew_margin [list -slew_margin $::env(REPAIR_SLEW_MARGIN)]
+}
+repair_design {*}$slew_margin
 set_case_analysis 0 [get_ports scan_en]
 report_cells 6_repair_design
 

@@ -13,3 +13,4 @@ r11,"1a240b0 (balance written as a procedure after the run)",clock tree and glob
 r12,9197cb4,make signoff from a clean checkout with the closure flow (designed tree; first of two runs),+12.6,0,-6.8,0,0,13844,"SIGNOFF FAIL: hold -6.8 ps at FF on 37 direct QN-to-SI scan paths, max slew 338 ps at FF on one 110-load net, own check insertion gap -29.9 ps (faults check fails through it); core_clk skew 49.7 ps SS (r10 77.2); 97,768 cells (r10 104,913); route 8198 s, 23.3 GB (r10 13492 s, 42.2 GB) with spaced rail vias and jemalloc; IR 2.46% and power 93.2 mW (estimates)"
 r13,c95cdb7 then fcf5025,make signoff from a clean checkout with the closure flow (second run); ECO and later stages again after the ECO crash,+5.4,0,+5.1,0,0,14021,"SIGNOFF FAIL: max slew 342 ps at FF on 20 pins of one 110-load net from placement repair (electrical), 28 checks passed; ECO first stopped in OpenROAD setup repair (signal 11), replaced by own threshold-voltage swaps; core_clk skew 40.9 ps SS (r12 49.7), insertion gap -5.5 ps SS; 100,216 cells; route 10649 s, 23.4 GB; IR 2.48% and power 93.3 mW (estimates)"
 r13c,b73452f,incremental wire ECO on r13's route (three planted hold buffers),not read,not read,not read,not read,not run,14021,"6 nets routed again with the router's view limited to nets within 30 um and its route ended after iteration 1; 0 markers on the changed nets, 201 read-back markers on kept nets; every other net's wires kept (compare_routes PASS); 1982 s and 18.0 GB at 4 threads; no sign-off on the result"
+r14,b370807,make signoff from a clean checkout with the closure flow (third run; fanout limit 64 and 10% slew margin in placement repair),+12.2,0,-5.5,0,0,14078,"SIGNOFF FAIL: hold -5.5 ps at FF (-0.6 at TT) on one port path, scan_in[14] to the first flop of chain 14, whose clock is 34.4 ps after the port budget's reference register and whose cells were already RVT; 28 checks passed, max slew met; own checks all pass; core_clk skew 36.5 ps SS (r13 40.9); 100,397 cells; route 12946 s, 23.6 GB at 8 threads; IR 2.48% and power 93.2 mW (estimates)"

@@ -27,22 +27,24 @@ in the specification, section RTL freeze. The outline is also a goal of the
 limits (die area at most 45,426 um2; r10's die is 45,425.2 um2), and the
 floorplan takes it as fixed.
 
-**Closure flow: not signed off after its two full runs.** A clock tree
+**Closure flow: not signed off after three full runs.** A clock tree
 designed from the floorplan with a second balance on global-route wires,
-synthesis without ABC's fanout buffers, hold margins by path class, spaced
-rail vias and jemalloc for the router are in the flow as make variables.
-Run r12 failed on hold, max slew and the clock insertion gap. Run r13, with
-the fixes for those, failed on max slew alone: one 110-load net from
-placement repair reached 342 ps at FF against 320 ps (`SIGNOFF FAIL`, 28
-checks passed, every own check passed). It reached 40.9 ps of `core_clk`
-skew at SS against r10's 77.2 ps, an insertion gap of -5.5 ps, and a route
-peak of 23 GB against 42 GB (run r13 record). As the closure's rule asks,
-main keeps run r10's flow as its default. The closure flow is selected with
+synthesis without ABC's fanout buffers, hold margins by path class, a
+fanout limit and slew margin in placement repair, spaced rail vias and
+jemalloc for the router are in the flow as make variables. Run r12 failed
+on hold, max slew and the clock insertion gap, and run r13 on max slew
+alone. Run r14, with the fanout limit for that, met max slew and failed on
+hold alone: -5.5 ps at FF on the one port path from `scan_in[14]` to the
+first flop of its chain (`SIGNOFF FAIL`, 28 checks passed, every own check
+passed). It reached 36.5 ps of `core_clk` skew at SS against r10's 77.2
+ps, setup +12.2 ps, and a route peak of 23.6 GB against 42 GB (run r14
+record). As the closure's rule asks, main keeps run r10's flow as its
+default. The closure flow is selected with
 
     make signoff CLOCK_TREE=trunk SYNTH_ABC_SCRIPT=flow/abc.script HOLD_MARGIN=10 \
       PORT_HOLD_MARGIN=25 RAIL_CUT_PITCH=0.432 ROUTE_THREADS=8 \
       ROUTE_MALLOC=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 CLOCK_SKEW_LIMIT=50 \
-      CLOCK_ROUTED_SKEW=36 ROUTE_SLEW_MARGIN=10
+      CLOCK_ROUTED_SKEW=36 ROUTE_SLEW_MARGIN=10 REPAIR_MAX_FANOUT=64 REPAIR_SLEW_MARGIN=10
 
 in a build folder of its own: the stage stamps follow file contents, not
 make variables, so a folder built with the defaults is not rebuilt.
@@ -123,22 +125,23 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- The closure flow does not sign off (runs r12 and r13). In r13 the one
-  miss is max slew, 342 ps at FF on 20 inputs of a 110-load net that
-  placement repair built with one BUFx10. The 10% slew margin at global
-  route split that net on r12's tree but not on r13's. Its fanout should
-  be split where it is made, in placement repair. An ECO with wires
-  (`ECO_WIRES=1`) split it with one buffer on r13's route, but the router's
-  first pass over the die then found 1,683 violations on wires that the ECO
-  had kept, and the run was stopped.
+- The closure flow does not sign off (runs r12 to r14). In r14 the one
+  miss is hold, -5.5 ps at FF, on the port path from `scan_in[14]` to the
+  first flop of chain 14. That flop is clocked 34.4 ps after the reference
+  register of the port budget, both cells on the path were already RVT
+  after the ECO, and global route gave the path no hold buffer despite its
+  25 ps port margin. The flow's stages read the SDC, and with it choose
+  the budget's reference register, before their parasitics, which is the
+  likely reason why they judged the path about 7 ps better than the
+  sign-off (not checked). A hold buffer on that path needs a wire change.
 - OpenROAD's `repair_timing -setup` crashed (signal 11) in the ECO on the
   routed databases of r12 and r13 whenever it had work. The ECO now repairs
   setup by its own threshold-voltage swaps. The crash is not explained. The
   changed ECO has not been run on run r10's database on this machine (its
   databases are gone), so r10's byte-identical ECO result is not shown for
   it again.
-- The designed tree reaches 40.9 ps of `core_clk` skew at SS on the routed
-  layout (run r13), against an aim of 40 ps.
+- The designed tree reaches 36.5 ps of `core_clk` skew at SS on the routed
+  layout of run r14, within the aim of 40 ps (40.9 ps in run r13).
 - The incremental wire ECO (`make eco-wires`) is shown only on run r13's
   route, which is not signed off (run r13c). Three planted hold buffers
   routed with no router marker on the six changed nets, and every other
@@ -157,12 +160,12 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   nets to route again, the router read 1,017,989 route guides, those of
   every net.
 - A whole `make signoff` takes about 5 hours with the default flow and
-  4 to 4.5 hours with the closure settings (runs r12 and r13).
+  4 to 5 hours with the closure settings (runs r12 to r14).
 - The 15 ps hold margin of the default flow added about 5,500 hold buffers
   (104,913 placed cells against the planned 50,000, runs r01 and r10; the
   specification carries the corrected figure). The closure flow places
-  97,768 with 5 ps on register paths (run r12) and 100,216 with 10 ps
-  (run r13).
+  97,768 with 5 ps on register paths (run r12), 100,216 with 10 ps
+  (run r13) and 100,397 with 10 ps and the fanout limit (run r14).
 - The Liberty views carry the SRAM's typical-only timing at both corners.
   Their slew and load limits (320 ps on inputs, and on each output the
   load at which its model's transition reaches 320 ps) come from the
