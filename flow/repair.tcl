@@ -7,6 +7,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 hold_slvt
 buffer_ports -inputs -outputs
+# A 110-load net that repair built with one BUFx10 was 195 ps by placement estimate and 342 ps at FF once routed (run
+# r13, limit 320). Wide nets are split here, where they are made, rather than on the estimate's slew.
+if {$::env(REPAIR_MAX_FANOUT) > 0} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_cells 6_repair_design
