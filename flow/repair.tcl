@@ -12,7 +12,13 @@ buffer_ports -inputs -outputs
 if {$::env(REPAIR_MAX_FANOUT) > 0} {
   set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 }
-repair_design
+# Repair to the limit itself left 102 scan-enable and fanout-tree pins up to 1.5 ps over it after legalization (run
+# r14's first start), so a margin is kept here as at global route.
+set slew_margin {}
+if {$::env(REPAIR_SLEW_MARGIN) > 0} {
+  set slew_margin [list -slew_margin $::env(REPAIR_SLEW_MARGIN)]
+}
+repair_design {*}$slew_margin
 set_case_analysis 0 [get_ports scan_en]
 report_cells 6_repair_design
 
