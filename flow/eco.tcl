@@ -14,6 +14,10 @@ set_dont_use [get_lib_cells *_ASAP7_75t_R]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/10_route.spef
 }
+
+# PORT BUDGETS
+# Read again on the extracted parasitics, so that the port budgets count from the register that sign-off takes.
+read_constraints $::env(SDC_FUNC)
 report_corners 11_eco_before
 
 # SNAPSHOT

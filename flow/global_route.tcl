@@ -16,6 +16,12 @@ if {[catch {global_route -congestion_report_file $build/reports/9_grt.congestion
 # REPAIR
 # Routed wires are longer than the placement estimate, so slew and timing are repaired again on global-route parasitics.
 estimate_parasitics -global_routing
+
+# PORT BUDGETS
+# The SDC ties each port budget to the register nearest the mean clock arrival at the time it is read, as sign-off
+# does after extraction. Read at load, it took a register that was 6.8 ps later at FF than sign-off's (run r14,
+# scan_in[14]), so it is read again on these parasitics and after the balance.
+read_constraints $::env(SDC_FUNC)
 report_corners 9_grt_routed
 report_trees 9_grt_routed
 
@@ -25,6 +31,7 @@ if {$::env(CLOCK_ROUTED_SKEW) > 0} {
   source $::env(FLOW_DIR)/balance_grt.tcl
   balance_routed_clock 9_grt
   balance_clock_gap 9_grt
+  read_constraints $::env(SDC_FUNC)
   report_trees 9_grt_balanced
 }
 
