@@ -153,6 +153,7 @@ ci:
 
 ci-function:
 	$(MAKE) check-model
+	$(MAKE) check-compare-routes check-eco-markers
 	$(MAKE) signoff-function
 
 ci-flow:

@@ -75,7 +75,7 @@ ECO_WINDOW_MARGIN ?= 30
 # Last detailed route iteration. Iterations 0 to 2 route only the nets without wires.
 ECO_ROUTE_END_ITER ?= 1
 
-.PHONY: eco-wires check-compare-routes
+.PHONY: eco-wires check-compare-routes check-eco-markers
 eco-wires:
 	@test -f $(ECO_DB) || { echo "eco-wires: no $(ECO_DB)"; exit 1; }
 	mkdir -p $(ECO_BUILD)
@@ -93,6 +93,10 @@ check-compare-routes:
 	  --rerouted tests/cases/eco/rerouted.nets
 	! python3 flow/compare_routes.py tests/cases/eco/routes_before.def tests/cases/eco/routes_after_moved.def \
 	  --rerouted tests/cases/eco/rerouted.nets
+
+# The wire ECO's marker rule counts a planted marker on a new cell and two on rerouted nets against the change.
+check-eco-markers:
+	tclsh tests/eco/markers_test.tcl
 
 clean-back-end:
 	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS) \

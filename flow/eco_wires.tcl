@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_markers.tcl
 source $::env(FLOW_DIR)/rvt.tcl
 set eco_build $::env(ECO_BUILD)
 file mkdir $eco_build
@@ -284,20 +285,6 @@ puts "eco_wires: $view_line"
 # untouched nets to clear them, and in the third iteration it stopped on DRT-1231 (a pin without an access point).
 # The route therefore ends at ECO_ROUTE_END_ITER, before the first iteration that rips up nets with wires, and a
 # marker counts against the change only when one of its sources is a rerouted net or a new or moved cell.
-proc read_markers {file} {
-  set markers {}
-  set handle [open $file]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      lappend markers [list $type {}]
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      lset markers end 1 [string map {\\ {}} $sources]
-    }
-  }
-  close $handle
-  return $markers
-}
-
 set violations 0
 set markers_other 0
 if {[llength $rerouted]} {
@@ -308,26 +295,7 @@ if {[llength $rerouted]} {
   if {[llength $markers] != [drt::detailed_route_num_drvs]} {
     fail "[llength $markers] markers in $eco_build/drc.rpt, the router counted [drt::detailed_route_num_drvs]"
   }
-  set file [open $eco_build/markers.txt w]
-  foreach marker $markers {
-    lassign $marker type sources
-    set ours 0
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $keep $name]} {
-        set ours 1
-      } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $moved $name]} {
-        set ours 1
-      }
-    }
-    if {$ours} {
-      incr violations
-      puts $file "change: $type: $sources"
-    } else {
-      incr markers_other
-      puts $file "other: $type: $sources"
-    }
-  }
-  close $file
+  lassign [sort_markers $markers $keep $moved $eco_build/markers.txt] violations markers_other
 } else {
   puts "eco_wires: no net to route again, detailed route skipped"
 }

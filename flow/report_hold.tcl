@@ -29,6 +29,9 @@ if {$::env(HOLD_SPEF) eq "global_route"} {
   }
 }
 
+# The port budgets take their reference register when the SDC is read, so it is read again on these parasitics.
+read_constraints $::env(SDC_FUNC)
+
 # CLASSES
 set registers [all_registers -edge_triggered]
 set classes [list \
