@@ -354,6 +354,17 @@ does not add hold buffers. The hold swaps and the setup repair run in
 rounds until a round changes no cell, at most four, and the stage fails if
 the fourth still changes one.
 
+Hold delay is added at the tree stage and again at global route, to
+``HOLD_MARGIN`` on every path and to ``PORT_HOLD_MARGIN`` on input port
+paths, whose budgets move with the route more than register paths do. A
+port path gets its delay buffer in front of the register pin that ends it.
+Each port budget counts from the register nearest the mean clock arrival
+at the time the SDC is read, and sign-off reads it after extraction. Global
+route therefore reads the SDC again on its own parasitics and after the
+clock balance, and the ECO after the route's extraction. Read at load,
+before any parasitics, the budget of ``scan_in[14]`` counted from a
+register 6.8 ps later at FF than sign-off's (run r14).
+
 A change that needs wires, such as a hold buffer or a metal fix, is made by
 the wire ECO stage (``make eco-wires``) from a Tcl file of edits on a routed
 database, in a folder of its own. Every placed cell is locked while the
