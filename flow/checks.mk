@@ -17,7 +17,7 @@ xprop: tests/xprop/xprop_check.py tests/xprop/xprop_tb.v tests/scan/gate_netlist
 # global-route wires 40.9 ps (run r13).
 CHECK_FINAL_DB ?= $(BUILD)/final.odb
 export LANE_INPUT_PATTERN := *u_lane.ref_q*
-export CLOCK_SKEW_LIMIT := 83
+export CLOCK_SKEW_LIMIT := 50
 export CLOCK_GAP_LIMIT := 25
 export SRAM_ADVANCE_TOLERANCE := 20
 
