@@ -21,6 +21,31 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload"
 
+# Committed hand-off views, written by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/ieper_dpe.lef"
+built = "build/flow/views/ieper_dpe.lef"
+
+[[rebuilt]]
+committed = "views/ieper_dpe_SS.lib"
+built = "build/flow/views/ieper_dpe_SS.lib"
+
+[[rebuilt]]
+committed = "views/ieper_dpe_FF.lib"
+built = "build/flow/views/ieper_dpe_FF.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built = "build/flow/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built = "build/flow/views/shift.sdc"
+
+[[rebuilt]]
+committed = "views/ieper_dpe.slices"
+built = "build/flow/views/ieper_dpe.slices"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
