@@ -12,7 +12,7 @@ The planned size was about 50,000 placed cells. The first synthesis counted
 93,695 cells at a range of 96 and 109,396 at 128 (run r01), so the range was
 set to 96, the accepted value nearest the plan, and the planned size is
 corrected to about 93,000 placed cells (run r02). The clock trees, hold
-buffers and tie cells bring the routed layout to 104,913 cells (run r10).
+buffers and tie cells bring the routed layout to 100,402 cells (run r15).
 
 This document is the specification that the reference model, the RTL and the
 testbench are written from. The ports, registers and handshake rules are in
@@ -270,13 +270,15 @@ The trees are held to these targets on the routed layout
 =============================================  ====================
 item                                           target
 =============================================  ====================
-skew within a clock, at SS and at FF           at most 83 ps
+skew within a clock, at SS and at FF           at most 50 ps
 core_clk minus reg_clk mean insertion          within 25 ps
 SRAM clock ahead of its bank registers, FF     30 to 70 ps
 =============================================  ====================
 
-The skew bar is a tenth of the core_clk period, and 50 ps for the designed
-tree below, which reached 36.5 ps at SS on run r14. The insertion bar is the
+The skew bar is set from the designed tree below, which reached 37.4 ps at
+SS on the signed-off run r15, with 10 ps of room for a different route. The
+tree builder's own tree gave 77.2 ps (run r10), under a bar of 83 ps, a
+tenth of the core_clk period. The insertion bar is the
 setup uncertainty. The SRAM model needs 50 ps of hold on its inputs, so each
 SRAM clock is taken from the tree about 50 ps ahead of the registers that
 drive it, and 20 ps either side is allowed. The SRAM's clock buffer is tried
@@ -289,9 +291,9 @@ of each lane group, the row buffers and the accumulator rings, enabled by the
 matching schedule, with ``scan_en`` as their test enable. The color-to-mono
 lanes are gated off during the 16 margin blocks of every band.
 
-The signed-off layout (run r10) uses the tree builder's own tree below the
-pin. The closure flow, not yet signed off, has a tree designed from the
-floorplan (``flow/clock_trunk.tcl``, ``CLOCK_TREE=trunk``). An H-tree runs from the ``core_clk`` pin to 16 taps,
+The clock tree is designed from the floorplan (``flow/clock_trunk.tcl``,
+``CLOCK_TREE=trunk``); ``CLOCK_TREE=stock`` gives the tree builder's own
+tree below the pin, as on run r10. An H-tree runs from the ``core_clk`` pin to 16 taps,
 three buffers and the same wire length each from the root, with the lower
 taps in the bank-register channels, the upper ones over the slice-column
 groups and the east column on the east strip. The tree builder makes only
@@ -311,18 +313,18 @@ earlier than ``reg_clk`` along its long trunk wires (16.6 ps more on run
 r12).
 
 =============================================  ==============  ==============
-designed tree, run r14 (not signed off)        SS              FF
+designed tree, run r15 (signed off)            SS              FF
 =============================================  ==============  ==============
 ``core_clk`` skew, tree stage                  51.9 ps         27.6 ps
 ``core_clk`` skew, global route                34.1 ps         27.3 ps
-``core_clk`` skew, routed                      36.5 ps         29.9 ps
-``core_clk`` mean insertion, routed            392.8 ps        241.1 ps
-``reg_clk`` mean insertion, routed             404.1 ps        236.0 ps
-SRAM clocks ahead of their bank registers      46.8 to 85.6    33.5 to 53.6
+``core_clk`` skew, routed                      37.4 ps         29.7 ps
+``core_clk`` mean insertion, routed            392.4 ps        240.9 ps
+``reg_clk`` mean insertion, routed             404.1 ps        235.9 ps
+SRAM clocks ahead of their bank registers      46.4 to 85.7    33.1 to 53.7
 =============================================  ==============  ==============
 
-The aim was 40 ps of skew at SS, which run r14 meets and run r13 missed
-by 0.9 ps. What is left sits between register groups that no change of
+The aim was 40 ps of skew at SS, which runs r14 and r15 meet and run r13
+missed by 0.9 ps. What is left sits between register groups that no change of
 their branch brings into the window at global route, and in the route's
 shift of whole branches against the estimate.
 
@@ -348,7 +350,8 @@ gets faster twins (RVT to LVT, LVT to SLVT, flops excepted), one cell at a
 time until it meets the margin, and a swap is undone where hold falls under
 its margin. In run r08 this put 54 logic cells (44 of
 them buffers) and 4 flops on RVT, on the paths with less than 5 ps of hold
-slack in the flow's own timing, and in run r10 7 buffers and 2 flops. An ECO route of this die took 9,025 s (run
+slack in the flow's own timing, in run r10 7 buffers and 2 flops, and in
+run r15 4 cells. An ECO route of this die took 9,025 s (run
 r06) against 10,739 s for the first route (run r05), which is why the ECO
 does not add hold buffers. The hold swaps and the setup repair run in
 rounds until a round changes no cell, at most four, and the stage fails if
