@@ -193,8 +193,9 @@ Faults and fixes
        color-to-mono array stay 3 to 4 ps late, where no change of their
        branch fits the window. The designed tree's skew limit is 50 ps.
        Run r14: 34.1 ps at global route, 36.5 ps at SS and 29.9 ps at FF
-       routed, within the aim. It is not the default until a run with it
-       signs off
+       routed, within the aim. Run r15, signed off: 37.4 ps at SS and
+       29.7 ps at FF. The designed tree is the default and the skew limit
+       is 50 ps
    * - R19
      - Hold is repaired with a 15 ps margin on every path: 8,517 hold
        buffers at the tree stage (run r10), while the loss from global route
@@ -213,9 +214,12 @@ Faults and fixes
        FF at global route, but -5.5 ps at FF at sign-off on the port path
        from ``scan_in[14]``, whose flop is clocked 34.4 ps after the port
        budget's reference register and got no hold buffer at global route.
-       The flow picks that reference register when it reads the SDC,
-       before its parasitics, and the sign-off with the route's; that the
-       two picks differ is likely, not checked. Open
+       Checked on r14's databases: the flow picked that reference
+       register when it read the SDC, before its parasitics, and took one
+       6.8 ps later at FF than sign-off, which reads the SDC after
+       extraction. Global route and the ECO now read the SDC again on their
+       parasitics. Run r15: the path got a port hold buffer at global
+       route, hold +4.1 ps at FF at sign-off, signed off
    * - R20
      - Synthesis leaves 4,729 buffers (run r01 counted about 4,400), which
        serve no function: fanout trees from ABC's ``buffer -c``.

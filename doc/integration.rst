@@ -82,7 +82,7 @@ Placement and routing
   route across the macro, and reaches each signal pin from outside along
   the pin's own track. No halo is needed beyond the footprint: a parent
   placed and routed around the abstract with OpenROAD reaches every
-  sampled pin with no violation (runs r08 and r10,
+  sampled pin with no violation (runs r08, r10 and r15,
   ``tests/views/lef_route.tcl``, part of ``make views-check``).
 - VDD and VSS are 12 stripes each on M9, 1.6 um wide and 21.6 um apart,
   each VSS stripe 3.2 um west of a VDD stripe, from 2.151 to 172.809 um in
@@ -100,10 +100,19 @@ edge), because every path between the two clocks is timed as a synchronous
 path. Inside, each clock has its own tree, and both are built to one mean
 insertion delay. The timing models include the insertion in their port
 arcs, so the parent times the block with propagated clocks and needs no
-latency of its own for it. On the signed-off layout (run r10) the mean
-insertion at SS is 298.0 ps for ``core_clk`` and 308.2 ps for ``reg_clk``,
-with 77.2 ps of ``core_clk`` register skew. The FF figures of that run were
-not read out; the FF model carries them in its arcs.
+latency of its own for it. On the signed-off layout (run r15) the mean
+insertion is:
+
+==============  ==============  ==============  ==============
+clock           SS              TT              FF
+==============  ==============  ==============  ==============
+``core_clk``    392.4 ps        296.0 ps        240.9 ps
+``reg_clk``     404.1 ps        298.8 ps        235.9 ps
+==============  ==============  ==============  ==============
+
+So ``reg_clk`` reaches its registers 11.6 ps after ``core_clk`` at SS and
+5.0 ps before it at FF, with both pins driven in phase. ``core_clk`` has
+37.4 ps of register skew at SS and 29.7 ps at FF, ``reg_clk`` 2.3 ps.
 
 Port budgets
 ------------
@@ -171,9 +180,9 @@ latch.
 Power
 -----
 
-The workload run draws 97.6 mW at TT (estimate, run r10). With 3.5 mW for
-each SRAM, the worst static IR drop inside the block is 2.54% of the supply
-on VDD and 2.41% on VSS (estimate, run r10). The drop of the parent's grid
+The workload run draws 93.2 mW at TT (estimate, run r15). With 3.5 mW for
+each SRAM, the worst static IR drop inside the block is 2.48% of the supply
+on VDD and 2.36% on VSS (estimate, run r15). The drop of the parent's grid
 adds to the block's, so the chip's IR budget must leave the block that
 share, and the 3% limit of the requirements is met only if the parent's
 own drop at the block's M9 stripes stays under the difference.
@@ -187,6 +196,6 @@ SRAM layout into the GDS, where the block holds only references to an empty
 cell of that name, and use the same LEF for its own checks. Paths into and
 out of the SRAMs are timed at SS and FF with the typical SRAM data and a
 10% derate on the SRAM (against 5% on the cells), so their slack is an
-estimate. The SRAM clocks are taken 48.8 to 60.9 ps ahead of their bank
-registers at FF (run r10), for the SRAM model's 50 ps of input hold, and a
+estimate. The SRAM clocks are taken 33.1 to 53.7 ps ahead of their bank
+registers at FF (run r15), for the SRAM model's 50 ps of input hold, and a
 real SRAM with other hold needs this checked again.
