@@ -252,8 +252,16 @@ Open points
 - The LEF abstract covers the die on M1 to M9 with one obstruction per
   layer, and the signal pins lie inside it on M4 and M5. The parent route
   of ``tests/views/lef_route.tcl`` reaches every sampled pin of the
-  abstracts of runs r08 and r10 with no violation, because each pin touches the die edge. A pin set back from the edge cannot be
+  abstracts of runs r08, r10 and r15 with no violation, because each pin touches the die edge. A pin set back from the edge cannot be
   reached. The parent has no power grid, so the M9 supply pins are not
   exercised, and routers other than OpenROAD's were not tried. The
   obstruction starts 0.085 um above the die's south edge, as the abstract
   writer gives it, and a parent route in that strip was not tried.
+- The wire ECO's rule that counts a router marker against the change
+  (``flow/eco_markers.tcl``) is tested on a hand-written report
+  (``make check-eco-markers``): one marker on a new cell and two on
+  rerouted nets, one with an escaped bus name, must count, and one on kept
+  nets must not. The test failed when the rule was changed to ignore cell
+  sources. Dropping the unescaping of bus names did not fail it, because
+  the list parsing already removes the backslashes, so that step is
+  redundant rather than untested.
