@@ -377,7 +377,9 @@ of those, and its route ends after iteration 1, because the later
 iterations rip up nets that have wires. The stage fails on a router marker
 that involves a changed net or a new cell, and the routed DEF is compared
 with the one before, net by net. Three hold buffers on run r13's route
-routed this way in 33 minutes at 4 threads (run r13c).
+routed this way in 33 minutes at 4 threads (run r13c), and three on the
+signed-off final database in 29 minutes, with its fill taken out and put
+back (run r15c).
 
 Band timeline
 -------------

@@ -155,11 +155,19 @@ rebuilt`` on this build with the committed views passed 6 of 6. The slow
 and fast SPEF views are the same file, since one set of extraction rules
 serves both corners.
 
+Hold by path class on r15, from the two commands of ``make hold-classes``
+run on its databases after the run:
+
+==================================  ==================  ==================
+worst hold at FF                    global route        final database
+==================================  ==================  ==================
+input to register                   +13.8 ps            +9.9 ps
+register to register                +8.0 ps             +4.1 ps
+==================================  ==================  ==================
+
 Not checked
 -----------
 
-* Hold by path class (``make hold-classes``) was not run on r15; the
-  figures above are from r14.
 * The worst SRAM clock advance is 33.1 ps at FF (mono bank 3), 3.1 ps
   inside the 30 ps edge of its band.
 * The route at 12 threads has been run once. Repeats at a fixed thread

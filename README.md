@@ -122,7 +122,9 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   routed databases of r12 and r13 whenever it had work. The ECO repairs
   setup by its own threshold-voltage swaps. The crash is not explained.
 - The incremental wire ECO (`make eco-wires`) is shown on run r13's route
-  (run r13c). The router is shown only the nets within 30 um of the change
+  (run r13c) and on run r15's signed-off database (run r15c: three planted
+  hold buffers, 6 nets routed again, no marker on them, every other net's
+  wires kept, 29 minutes at 4 threads). No sign-off was run on its result. The router is shown only the nets within 30 um of the change
   and stops before the iteration that would rip up kept nets, because a
   route read back from disk carries markers of the router's own checker
   (1,196 on r13's route) that the sign-off DRC does not find. Their cause
@@ -131,7 +133,10 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   the first flop of scan chain 14 was 40.3 ps by estimate and 17.6 ps
   routed at FF (run r14). The 25 ps port margin covers it on run r15; the
   cause was not read.
-- Hold by path class (`make hold-classes`) was last run on r14.
+- Hold by path class on run r15 (the two commands of `make hold-classes`
+  on its databases): at FF, input port paths 13.8 ps at global route and
+  9.9 ps on the final database, register paths 8.0 and 4.1 ps (worst
+  endpoint of each class).
 - The worst SRAM clock advance at FF is 33.1 ps (run r15), 3.1 ps inside
   its 30 to 70 ps band.
 - The Liberty views carry the SRAM's typical-only timing at both corners.
