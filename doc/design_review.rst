@@ -219,7 +219,8 @@ Faults and fixes
        6.8 ps later at FF than sign-off, which reads the SDC after
        extraction. Global route and the ECO now read the SDC again on their
        parasitics. Run r15: the path got a port hold buffer at global
-       route, hold +4.1 ps at FF at sign-off, signed off
+       route and is no longer among the worst; worst hold +4.1 ps at FF
+       on a register path, signed off
    * - R20
      - Synthesis leaves 4,729 buffers (run r01 counted about 4,400), which
        serve no function: fanout trees from ABC's ``buffer -c``.

@@ -18,7 +18,8 @@ in one go through every stage to GDS, the views, the whole sign-off
 command (`SIGNOFF PASS`, 29 passed, with the outline goal) and the
 project's own checks, which all pass, and recorded `runs/signoff.csv`.
 The design is one level, so its own timing is its flat timing. Main's
-default flow is that run's flow, and the views in `views/` are its views.
+default flow is that run's flow (later commits change no stage input),
+and the views in `views/` are its views.
 Release 1.0, with its own release run, is not made yet.
 
 The flow has a clock tree designed from the floorplan, balanced again on
