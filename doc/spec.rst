@@ -368,6 +368,15 @@ clock balance, and the ECO after the route's extraction. Read at load,
 before any parasitics, the budget of ``scan_in[14]`` counted from a
 register 6.8 ps later at FF than sign-off's (run r14).
 
+Long input wires that cross the empty north corners of the core read about
+twice their routed delay at global route. The estimate charges one
+capacitance per um on each layer, 0.189 fF/um on M4, near the routed
+die's mean of 0.175 fF/um, while a wire without neighbours extracts at 0.07
+to 0.10 fF/um. The wire from the ``scan_in[14]`` port buffer to its chain's
+first flop reads 44.6 ps by estimate and 22.3 ps routed at FF (26.7 fF
+against 13.3 fF, run r15). Hold on such a path is read that much too well
+at global route, and the 25 ps port margin covered it on run r15.
+
 A change that needs wires, such as a hold buffer or a metal fix, is made by
 the wire ECO stage (``make eco-wires``) from a Tcl file of edits on a routed
 database, in a folder of its own. Every placed cell is locked while the

@@ -191,7 +191,7 @@ check                     what it holds                               seen to fa
 ``make check-final``      every lane input register is the fourth     one register added in front of a lane
 (part ``path``)           register stage after the SRAM read, so      input register (stage 5 reported)
                           the bank address reaches it in five edges
-``make check-final``      skew within each clock at most 83 ps, the   one lane register clocked from the port
+``make check-final``      skew within each clock at most 50 ps, the   one lane register clocked from the port
 (part ``skew``)           two clocks' mean insertion within 25 ps     (skew 331 ps at SS reported)
 ``make check-final``      each SRAM clock 30 to 70 ps ahead of its    fails on the design itself: 18.1, 21.0
 (part ``sram``)           bank registers at FF                        and 21.1 ps on three SRAMs (run r05),

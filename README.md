@@ -130,10 +130,13 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   route read back from disk carries markers of the router's own checker
   (1,196 on r13's route) that the sign-off DRC does not find. Their cause
   is not known.
-- Global route overestimates some long port wires for hold: the wire into
-  the first flop of scan chain 14 was 40.3 ps by estimate and 17.6 ps
-  routed at FF (run r14). The 25 ps port margin covers it on run r15; the
-  cause was not read.
+- Global route reads long input wires across the empty north corners at
+  about twice their routed delay, because its estimate charges one
+  capacitance per um and layer, near the die's mean, while these wires
+  have no neighbours (the `scan_in[14]` wire: 44.6 ps by estimate, 22.3
+  ps routed at FF on run r15; specification, Clocking and test). Hold on
+  such paths is read too well at global route; the 25 ps port margin
+  covers it on run r15. No estimate by neighbour density is tried.
 - Hold by path class on run r15 (the two commands of `make hold-classes`
   on its databases): at FF, input port paths 13.8 ps at global route and
   9.9 ps on the final database, register paths 8.0 and 4.1 ps (worst
