@@ -294,8 +294,14 @@ Faults and fixes
        the route above 0.
      - run r13: -15.1 ps after the ``core_clk`` balance, 10.1 ps at global
        route after one chain buffer was removed, and -5.5 ps at SS and
-       +9.0 ps at FF on the routed layout. The cause of the shift was not
-       checked
+       +9.0 ps at FF on the routed layout. Cause read on run r15's
+       databases, with each group's routed parasitics put in one at a
+       time: global route charges each layer's mean capacitance per um,
+       while the trunk wires have few neighbours (0.183 fF/um estimated,
+       0.139 routed) and the double-spaced nets none (0.196 and 0.136;
+       ``reg_clk``'s delay chain 0.240 and 0.117). Of ``core_clk``'s
+       -30.3 ps at SS the trunk gives -24.0 ps, mostly as lighter load on
+       its buffers, and of ``reg_clk``'s -9.7 ps its chain gives -9.1 ps
    * - R26
      - OpenROAD's ``repair_timing -setup``, with the wires kept and only
        same-footprint moves, stopped with a segmentation fault on the

@@ -310,7 +310,10 @@ that matches its mean insertion to ``core_clk``'s. After the balance at
 global route the chain is set again so that ``core_clk`` minus ``reg_clk``
 lies at 8 ps (``CLOCK_ROUTED_GAP``), because the route moves ``core_clk``
 earlier than ``reg_clk`` along its long trunk wires (16.6 ps more on run
-r12).
+r12). Global route charges every wire its layer's mean capacitance per um,
+and the trunk wires, with few neighbours, extract about a quarter lower
+(0.183 against 0.139 fF/um on run r15), which lightens the load on the
+trunk buffers.
 
 =============================================  ==============  ==============
 designed tree, run r15 (signed off)            SS              FF
