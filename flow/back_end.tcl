@@ -158,8 +158,13 @@ proc repair_port_hold {stage parasitics} {
         lappend pins [get_property $path endpoint]
       }
     }
+    set by_name {}
+    foreach pin $pins {
+      dict set by_name [get_full_name $pin] $pin
+    }
     set buffered 0
-    foreach pin [lsort -unique $pins] {
+    foreach name [lsort [dict keys $by_name]] {
+      set pin [dict get $by_name $name]
       if {[get_property $pin slack_max] < $::env(PORT_HOLD_SETUP_ROOM)} continue
       set iterm [sta::sta_to_db_pin $pin]
       lassign [$iterm getAvgXY] found x y
