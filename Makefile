@@ -9,7 +9,9 @@ export SDC_SHIFT := constraints/shift.sdc
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
 
-OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+# OpenROAD runs with address randomization off, so that an order that follows memory addresses repeats between runs
+NO_ASLR := setarch $(shell uname -m) -R
+OPENROAD = $(NO_ASLR) openroad -no_init -no_splash -exit -threads $(THREADS)
 TIMED = /usr/bin/time -f "$@: %e s, %M kB" -a -o $(BUILD)/logs/times.txt
 
 # CONTENT STAMPS

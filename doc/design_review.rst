@@ -12,7 +12,7 @@ A second reading of the plan added R12 to R16. Each was turned into a directed
 test or an assertion and run on the design as it stands. R17 was found by the
 first placement run. R18 to R22 came from reading the signed-off run r10, its
 records and its stage scripts, and R23 to R26 from the closure runs r12,
-r13 and r14.
+r13 and r14, and R27 from the release run r16.
 
 Faults and fixes
 ----------------
@@ -315,3 +315,20 @@ Faults and fixes
        The crash itself is not explained.
      - run r13: one cell swapped, setup +1.1 to +5.4 ps at SS in the flow's
        timing
+   * - R27
+     - The release run r16, from stage inputs identical to the signed-off
+       run r15, routed differently and failed the sign-off's comparison of
+       the committed Liberty views with its rebuilt ones (98 entries at SS
+       and 90 at FF outside 1%, such as a ``reg_rst_n`` setup constraint of
+       177.6 ps against 182.9 ps). The tree stage had the same cells at the
+       same places as r15's, but 13 of its 76 port hold buffers under each
+       other's names, because they were added in the order of OpenSTA's
+       pin handles, whose text holds memory addresses. The route's track
+       assignment then saw another net order.
+     - high
+     - Port hold buffers are added in the order of their pin names, and
+       OpenROAD runs with address randomization off. The release run is
+       made again from a commit whose views come from a run of this flow.
+     - two tree-stage sessions at one thread from r16's placement gave
+       the same database byte for byte, with r16's reports. No full run of
+       the fixed flow yet

@@ -184,7 +184,7 @@ The workload run draws 93.2 mW at TT (estimate, run r15). With 3.5 mW for
 each SRAM, the worst static IR drop inside the block is 2.48% of the supply
 on VDD and 2.36% on VSS (estimate, run r15). The drop of the parent's grid
 adds to the block's, so the chip's IR budget must leave the block that
-share, and the 3% limit of the requirements is met only if the parent's
+share, and the specification's 3% limit is met only if the parent's
 own drop at the block's M9 stripes stays under the difference.
 
 SRAMs

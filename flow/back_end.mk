@@ -27,7 +27,7 @@ $(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb $(call stamp,flow/global_route.tcl flow/b
 # runs r12 to r14 asked for 12 and routed at 8.
 $(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(call stamp,flow/detail_route.tcl) $(BACK_END)
 	@test -z "$(ROUTE_MALLOC)" -o -f "$(ROUTE_MALLOC)" || { echo "route: no $(ROUTE_MALLOC)"; exit 1; }
-	THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(TIMED) openroad -no_init -no_splash -exit \
+	THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(TIMED) $(NO_ASLR) openroad -no_init -no_splash -exit \
 	  -threads $(ROUTE_THREADS) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
 
 # The last timing misses are repaired on the routed database, and only the nets that changed are routed again.

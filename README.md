@@ -12,15 +12,24 @@ eight 256x128 SRAMs and a disparity range of 96.
 Layout of run r15 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
-**Status: signed off on run r15.** `make signoff SIGNOFF_ARGS=--record`
-ran from a clean checkout of commit `117ef3e` with an empty build folder,
-in one go through every stage to GDS, the views, the whole sign-off
-command (`SIGNOFF PASS`, 29 passed, with the outline goal) and the
-project's own checks, which all pass, and recorded `runs/signoff.csv`.
-The design is one level, so its own timing is its flat timing. Main's
-default flow is that run's flow (later commits change no stage input),
-and the views in `views/` are its views.
-Release 1.0, with its own release run, is not made yet.
+**Status: signed off on run r15; release 1.0 not made.** `make signoff
+SIGNOFF_ARGS=--record` ran from a clean checkout of commit `117ef3e` with
+an empty build folder, in one go through every stage to GDS, the views,
+the whole sign-off command (`SIGNOFF PASS`, 29 passed, with the outline
+goal) and the project's own checks, which all pass, and recorded
+`runs/signoff.csv`. The design is one level, so its own timing is its flat
+timing. The views in `views/` are r15's, and the sign-off with
+`--release` passed on r15's build with nothing open.
+
+The release run r16, from commit `7c06cbc` with r15's stage inputs,
+failed the sign-off on one check: its Liberty views differ from the
+committed ones by up to 5.3 ps, because its route differed from r15's.
+Every other sign-off check and every own check passed on it. The port
+hold buffers had been added in an order that followed memory addresses
+(design review R27). Main now adds them in the order of their pin names,
+which changes their names but not their cells or places, and runs OpenROAD
+with address randomization off; apart from that, main's flow is r15's. The release run is to be made again from a commit
+whose views come from a run of this flow.
 
 The flow has a clock tree designed from the floorplan, balanced again on
 global-route wires, synthesis without ABC's fanout buffers, hold margins by
@@ -85,7 +94,7 @@ nothing else of that size should run beside it. The project needs the
 installed EDA tools of the machine: Yosys (with read_slang), OpenROAD,
 OpenSTA, KLayout, Verilator, Icarus Verilog, the ASAP7 platform files of
 OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, Python 3 with
-NumPy, Tcl, and the `signoff` command, which is the project's sign-off.
+NumPy, Tcl, `setarch` (util-linux), and the `signoff` command, which is the project's sign-off.
 Only `SIGNOFF PASS` from that command counts as signed off. A whole
 `make signoff` took 3 hours 52 minutes (run r15).
 
@@ -116,9 +125,14 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- Release 1.0 is not made: no release run from the release commit, no
-  release section with the views' checksums, and the integration notes
-  are brought to run r15's figures only where this README says so.
+- Release 1.0 is not made: the release run r16 failed the rebuilt
+  comparison of the Liberty views (run record r16). The release notes
+  (Ieper-DPE release notes) give the tools and the known limitations that
+  the release will carry.
+- The fixed order of the port hold buffers has been run through the tree
+  stage only (two sessions at one thread, the same database byte for
+  byte). Whether the detailed route at 12 threads repeats exactly from
+  the same database has not been shown.
 - OpenROAD's `repair_timing -setup` crashed (signal 11) in the ECO on the
   routed databases of r12 and r13 whenever it had work. The ECO repairs
   setup by its own threshold-voltage swaps. The crash is not explained.
