@@ -43,7 +43,10 @@ the built view, and the sign-off compares the two (``[[rebuilt]]`` in
 
 ``make views-manifest`` lists every view with its size and SHA-256 in
 ``build/flow/views.manifest``, for the release record. Built twice from
-one database (run r10), the views are the same bytes. The GDS and the SPEF
+one database (run r10), the views are the same bytes. Two runs from the
+same stage inputs but with different routes (r15 and r16) gave timing
+models that differ by up to 5.3 ps at SS and 2.9 ps at FF on the port
+constraints, so a figure of the models carries a few ps of the route. The GDS and the SPEF
 are copies of ``final.gds`` and ``final.spef`` and keep the time at which
 the finishing stages wrote them, so a rerun of those stages changes their
 checksums.
