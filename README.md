@@ -27,9 +27,10 @@ committed ones by up to 5.3 ps, because its route differed from r15's.
 Every other sign-off check and every own check passed on it. The port
 hold buffers had been added in an order that followed memory addresses
 (design review R27). Main now adds them in the order of their pin names,
-which changes their names but not their cells or places, and runs OpenROAD
-with address randomization off; apart from that, main's flow is r15's. The release run is to be made again from a commit
-whose views come from a run of this flow.
+which changes their names but not their cells or places, and runs
+OpenROAD with address randomization off. Apart from that, main's flow is
+r15's. The release run is to be made again from a commit whose views come
+from a run of this flow.
 
 The flow has a clock tree designed from the floorplan, balanced again on
 global-route wires, synthesis without ABC's fanout buffers, hold margins by
@@ -80,7 +81,7 @@ floorplan takes it as fixed.
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stage settings (`flow/config`) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review, verification notes |
+| `doc/` | specification, interface, integration notes, design review, verification notes, release notes |
 | `runs/` | run table (`runs/runs.csv`), run records and the recorded sign-off figures (`runs/signoff.csv`) |
 | `tests/` | bench cases, planted faults, and the gate-level, scan and view checks |
 | `views/` | committed hand-off views: LEF, Liberty at SS and FF, SDC by mode, slice report |
