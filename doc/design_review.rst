@@ -330,5 +330,7 @@ Faults and fixes
        OpenROAD runs with address randomization off. The release run is
        made again from a commit whose views come from a run of this flow.
      - two tree-stage sessions at one thread from r16's placement gave
-       the same database byte for byte, with r16's reports. No full run of
-       the fixed flow yet
+       the same database byte for byte, with r16's reports, and two runs
+       of the tree stage and global route at 8 threads with address
+       randomization off gave the same databases byte for byte. No
+       detailed route of the fixed flow yet

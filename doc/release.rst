@@ -111,7 +111,8 @@ project's own checks.
   router reads back markers on kept nets that the sign-off's DRC does not
   find, and their cause is not known.
 - The detailed route at 12 threads has not been shown to repeat exactly
-  from the same database, and the fixed order of the port hold buffers
-  has been run through the tree stage only.
+  from the same database. The flow with the fixed order of the port hold
+  buffers repeats byte for byte through global route and has not been
+  routed.
 - A rebuild needs a machine with at least 32 GB of memory and 12 free
   cores, and about four hours.

@@ -50,7 +50,17 @@ Fix
 Port hold buffers are now added in the order of their pin names. Two
 sessions of the tree stage at one thread from r16's placement, side by
 side, wrote the same database byte for byte, with r16's cell, clock and
-corner reports. The fixed flow has not been through a route. Its tree
+corner reports. With address randomization off as well (below), two more
+side-by-side runs of the tree stage and global route at the flow's 8
+threads, from a clone of commit ``eec6a68``, again wrote the same
+databases byte for byte at both stages, and their tree stage equals the
+one-thread sessions'. Their global route differs from r16's, since the net
+order differs::
+
+   r16:   9_grt: 100402 cells; fast hold WNS 9.8 ps; 4996 hold buffers, 85 port hold buffers
+   fixed: 9_grt: 100403 cells; fast hold WNS 9.9 ps; 4995 hold buffers, 85 port hold buffers
+
+The fixed flow has not been through a detailed route. Its tree
 stage names the port hold buffers in another order than r16's, so its
 route and its Liberty views will again differ from the committed ones.
 The release run must therefore come from a commit whose views are those

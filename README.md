@@ -130,10 +130,10 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   comparison of the Liberty views (run record r16). The release notes
   (Ieper-DPE release notes) give the tools and the known limitations that
   the release will carry.
-- The fixed order of the port hold buffers has been run through the tree
-  stage only (two sessions at one thread, the same database byte for
-  byte). Whether the detailed route at 12 threads repeats exactly from
-  the same database has not been shown.
+- The fixed flow has been run through global route only: two runs of the
+  tree stage and global route at 8 threads, side by side, wrote the same
+  databases byte for byte (run record r16). Whether the detailed route at
+  12 threads repeats exactly from the same database has not been shown.
 - OpenROAD's `repair_timing -setup` crashed (signal 11) in the ECO on the
   routed databases of r12 and r13 whenever it had work. The ECO repairs
   setup by its own threshold-voltage swaps. The crash is not explained.
