@@ -57,8 +57,14 @@ databases byte for byte at both stages, and their tree stage equals the
 one-thread sessions'. Their global route differs from r16's, since the net
 order differs::
 
-   r16:   9_grt: 100402 cells; fast hold WNS 9.8 ps; 4996 hold buffers, 85 port hold buffers
-   fixed: 9_grt: 100403 cells; fast hold WNS 9.9 ps; 4995 hold buffers, 85 port hold buffers
+   r16:
+   9_grt: 100402 cells, 14078.6 um2, 8 macros, SLVT 76 (0.1%)
+   9_grt: fast setup WNS 67.9 ps, TNS 0.0 ps; hold WNS 9.8 ps, TNS 0.0 ps
+   9_grt: 0 hold endpoints under 0 ps; 4996 hold buffers, 85 port hold buffers
+   fixed flow:
+   9_grt: 100403 cells, 14079.2 um2, 8 macros, SLVT 76 (0.1%)
+   9_grt: fast setup WNS 67.9 ps, TNS 0.0 ps; hold WNS 9.9 ps, TNS 0.0 ps
+   9_grt: 0 hold endpoints under 0 ps; 4995 hold buffers, 85 port hold buffers
 
 The fixed flow has not been through a detailed route. Its tree
 stage names the port hold buffers in another order than r16's, so its
