@@ -332,5 +332,10 @@ Faults and fixes
      - two tree-stage sessions at one thread from r16's placement gave
        the same database byte for byte, with r16's reports, and two runs
        of the tree stage and global route at 8 threads with address
-       randomization off gave the same databases byte for byte. No
-       detailed route of the fixed flow yet
+       randomization off gave the same databases byte for byte. Run r17,
+       the full flow from a clean checkout, repeated both byte for byte,
+       and so did a run of the two stages with address randomization on.
+       r17 passed every sign-off check but the rebuilt comparison against
+       r15's views, and its views are committed. A second detailed
+       route from r17's global-route database at the same 12 threads
+       wrote the same database byte for byte

@@ -43,11 +43,13 @@ the built view, and the sign-off compares the two (``[[rebuilt]]`` in
 
 ``make views-manifest`` lists every view with its size and SHA-256 in
 ``build/flow/views.manifest``, for the release record. Built twice from
-one database (run r10), the views are the same bytes. Two runs from the
-same stage inputs but with different routes (r15 and r16) gave timing
-models that differ by up to 5.3 ps at SS and 2.9 ps at FF on the port
-constraints, so a figure of the models carries a few ps of the route. The GDS and the SPEF
-are copies of ``final.gds`` and ``final.spef`` and keep the time at which
+one database (run r10), the views are the same bytes. Runs with the same
+synthesis and placement but different routes gave timing models that
+differ by up to 5.3 ps at SS and 2.9 ps at FF (r15 and r16) and by up to
+8.3 ps at SS and 7.1 ps at FF (r15 and r17, the setup constraint of
+``s_color_tdata[4]``) on the port constraints, so a figure of the models
+carries a few ps of the route. The committed models are r17's. The GDS
+and the SPEF are copies of ``final.gds`` and ``final.spef`` and keep the time at which
 the finishing stages wrote them, so a rerun of those stages changes their
 checksums.
 

@@ -15,32 +15,38 @@ with 29 checks passed, and every own check passed. The sign-off with
 passed and nothing open. The first release run, r16 from commit
 ``7c06cbc``, failed on the rebuilt comparison of the two Liberty views
 alone, because its route differed from r15's (run record r16, design
-review R27). The release run is to be made again once the views in
-``views/`` come from a run of the current flow.
+review R27). Run r17 of the current flow, from commit ``c890398``,
+passed every check but the rebuilt comparison, which it made against
+r15's views. Its views are now in ``views/``, and the rebuilt comparison
+passes on its build (run record r17). The release run is to be made from
+a commit with these views.
 
-Views of run r15
+Views of run r17
 ----------------
 
-The views of the signed-off run r15, from ``make views-manifest`` on its
-build. Those in ``views/`` are committed and compared with the rebuilt
-ones by the sign-off (``[[rebuilt]]``). The others are build products of
-``make views``.
+The views of run r17, from ``make views-manifest`` on its build. Those in
+``views/`` are committed and compared with the rebuilt ones by the
+sign-off (``[[rebuilt]]``). The others are build products of ``make
+views``. The signed-off run r15 wrote the same LEF, SDC files and slice
+report apart from their first line, and Liberty views whose entries
+differ by up to 8.3 ps at SS and 7.1 ps at FF (the setup constraint of
+``s_color_tdata[4]``), because its route differs from r17's.
 
 =========================  ===========  ================================================================  =========
 file                       bytes        SHA-256                                                           in views/
 =========================  ===========  ================================================================  =========
-``func.sdc``               3,082        aacc69babf066da7f3d03e860833d4f241fbcd117b289981809d056e680423ce  yes
-``func_views.sdc``         3,012        5f08b2a8b8b547bb4e2528a3a7aa8eb40e5b3945c3933fed266e11ddec46a022  no
-``ieper_dpe.gds``          130,329,020  41a235d6bd12aa7fcd58ac610ca2d82ec1251a1d6abf5669107846c35ac4f6a2  no
-``ieper_dpe.lef``          33,739       515eae51bbb4909d8eacbccf3e4f7aafc75e1000d82edd35e4ae4aaa6f0e6c9d  yes
+``func.sdc``               3,082        61086b98a7c4fe96d11a18159ef3b67c7ced071b8e23c7789783f62e820344df  yes
+``func_views.sdc``         3,012        82ec0f2a03f2d4df5fd763f857715f79aeeb6bcedde70355156ac29e78ab3643  no
+``ieper_dpe.gds``          130,376,106  fe386a63989db97ada33587e7f2af2f3b670d173d2696fc4c9a78fbd587afa6c  no
+``ieper_dpe.lef``          33,739       e20e433be01b3f9cc163613a092c5b26a1bb23203d7385483032bb5ea750a74c  yes
 ``ieper_dpe.scan_chains``  905,853      8666e1d7b2ebdd9ca2d9b553de0b717b2f2d3986d2d69c18e6d5995464671444  no
-``ieper_dpe.slices``       620,145      b4cc034f1a29da9384d59fc2341b8bc7d4dfa123bb34ddc6257ae0ce54295212  yes
-``ieper_dpe.v``            13,366,762   eb3baaef5fdf1ee7b2a4446e0f8f16ff9bbaed9e6914b5d8479281ec092ed5a6  no
-``ieper_dpe_FF.lib``       120,890      104accb18ce1bdc36a56d33b9ecdbca6e04b8c1724a481dd4aee072812d9e941  yes
-``ieper_dpe_FF.spef``      148,666,026  6786b28c6450ad3e011b462f3f66bf5044e1c1d318c714349ae47e1d2a6be85d  no
-``ieper_dpe_SS.lib``       121,171      ca8d46ce3e8fa42fc9b780d3018ed38536f9188510079412c57e52b703ba8c92  yes
-``ieper_dpe_SS.spef``      148,666,026  6786b28c6450ad3e011b462f3f66bf5044e1c1d318c714349ae47e1d2a6be85d  no
-``shift.sdc``              2,620        b3784a38a14ce8c51ef30dfe6313c6a6006032dacd5811c9eea13016b6b10ab0  yes
+``ieper_dpe.slices``       620,145      2389f82270ccd2f859c7e16ce7ecf9aade73270475734b090119345faf47084c  yes
+``ieper_dpe.v``            13,366,855   6df0b70f03f6bb9cef383a993ebb96b0d03105eb28ea835f2a08009c093ab4da  no
+``ieper_dpe_FF.lib``       120,893      76916448a583b61ce378df53256c6aeedc472618c2d28d9b04fe1a055d9c34d9  yes
+``ieper_dpe_FF.spef``      148,719,878  dffaa65db2cc899f6620b712837911b2d2163b815942bb232f57e8abf8d110c8  no
+``ieper_dpe_SS.lib``       121,170      34073604a674a8d7c6f7e54879ffcfccdfecb112927ea2ec56c8316b0ad1a007  yes
+``ieper_dpe_SS.spef``      148,719,878  dffaa65db2cc899f6620b712837911b2d2163b815942bb232f57e8abf8d110c8  no
+``shift.sdc``              2,620        399554d45384894e0239950ddceed970c6f7a9a68ab271552f1ef41d36124d94  yes
 =========================  ===========  ================================================================  =========
 
 The GDS and the SPEF carry the time at which the finishing stages wrote
@@ -51,7 +57,7 @@ at the chip level (integration notes, SRAMs).
 Tools
 -----
 
-Runs r15 and r16 ran with these tools, as installed on the build machine.
+Runs r15 to r17 ran with these tools, as installed on the build machine.
 
 =====================  =============================================
 tool                   version
@@ -110,9 +116,10 @@ project's own checks.
   changes (runs r13c and r15c) and not signed off on its result. Its
   router reads back markers on kept nets that the sign-off's DRC does not
   find, and their cause is not known.
-- The detailed route at 12 threads has not been shown to repeat exactly
-  from the same database. The flow with the fixed order of the port hold
-  buffers repeats byte for byte through global route and has not been
-  routed.
+- Repeatability rests on runs, not on a reading of OpenROAD's own
+  orders. The fixed flow repeated byte for byte through global route in
+  three runs and through the detailed route at 12 threads in two (run
+  record r17). The stages after the route were not repeated on r17's
+  route.
 - A rebuild needs a machine with at least 32 GB of memory and 12 free
   cores, and about four hours.

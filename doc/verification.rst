@@ -146,7 +146,7 @@ the threshold, saturating gradients at every word position, valid blocks at
 every mono word offset, three configurations under backpressure) and with
 noise on the stream sideband while TVALID is low. The score is then 28 of 30
 over all modules and 19 of 20 in control logic (whole sign-off of run r08,
-and the same on runs r15 and r16),
+and the same on runs r15, r16 and r17),
 and 27 of 30 with two other draws (seeds 3 and 7, commit ``6acce9e``).
 
 The remaining survivors of the default draw cannot be caught in a zero-delay
@@ -220,10 +220,10 @@ r07 and r08, ``make check-floorplan``, ``make scan-sim``, ``make xprop`` and
 ``make check-final`` pass except the SRAM clock part of ``make
 check-final`` (one SRAM left in runs r07 and r08). The clock-tree stage of
 run r09 chooses those taps by measurement, and on run r10 every check
-passes, the SRAM part included (48.8 to 60.9 ps). On runs r15 and r16
-every check of this table passes, the SRAM part at 33.1 and 33.0 ps for
-mono bank 3. ``make views-check`` passes on the views of runs r08, r10,
-r15 and r16. The SRAM part has no planted
+passes, the SRAM part included (48.8 to 60.9 ps). On runs r15, r16 and
+r17 every check of this table passes, the SRAM part at 33.1, 33.0 and
+33.3 ps for mono bank 3. ``make views-check`` passes on the views of runs
+r08, r10, r15, r16 and r17. The SRAM part has no planted
 fault of its own, because it failed on the design itself before.
 
 Open points

@@ -17,3 +17,4 @@ r14,b370807,make signoff from a clean checkout with the closure flow (third run;
 r15,117ef3e,make signoff from a clean checkout with the closure flow (fourth run; SDC read again after parasitics at global route and in the ECO),+8.8,0,+4.1,0,0,14079,"SIGNOFF PASS, 29 passed; every own check passed; core_clk skew 37.4 ps SS and 29.7 ps FF; 100,402 cells; 4,996 + 85 hold buffers; ECO 4 cells to RVT; route 7386 s, 24.6 GB at 12 threads; IR 2.48% and power 93.2 mW (estimates)"
 r15c,e0afed7,incremental wire ECO on r15's signed-off final database (three planted hold buffers),not read,not read,not read,not read,not run,14079,"6 nets routed again, 0 markers on the changed nets, 91 read-back markers on kept nets; every other net's wires kept (compare_routes PASS); fill taken out and put back; 1722 s and 15.5 GB at 4 threads; no sign-off on the result"
 r16,7c06cbc,make signoff from a clean checkout of the first release commit (r15's stage inputs),+8.6,0,+4.7,0,0,14079,"SIGNOFF FAIL on rebuilt alone: the two Liberty views differ from the committed r15 ones by up to 5.3 ps, because port hold buffers were added in an order that follows memory addresses and the route differed from r15's; 29 passed; own checks all pass; core_clk skew 37.4 ps SS; ECO 10 cells to RVT; route 7836 s, 24.6 GB at 12 threads; IR 2.48% and power 93.2 mW (estimates)"
+r17,c890398,make signoff from a clean checkout of the fixed flow (port hold buffers in pin-name order; address randomization off),+6.0,0,+5.3,0,0,14079,"SIGNOFF FAIL on rebuilt alone, against r15's committed views, as expected; 29 passed; own checks all pass; stages through global route byte-identical to two earlier runs of the fixed flow and to one with address randomization on; core_clk skew 37.1 ps SS; ECO 6 cells to RVT; route 8051 s, 24.6 GB at 12 threads; its views committed and signoff --only rebuilt passes on its build; IR 2.48% and power 93.2 mW (estimates)"

@@ -18,8 +18,8 @@ an empty build folder, in one go through every stage to GDS, the views,
 the whole sign-off command (`SIGNOFF PASS`, 29 passed, with the outline
 goal) and the project's own checks, which all pass, and recorded
 `runs/signoff.csv`. The design is one level, so its own timing is its flat
-timing. The views in `views/` are r15's, and the sign-off with
-`--release` passed on r15's build with nothing open.
+timing. The sign-off with `--release` passed on r15's build with nothing
+open.
 
 The release run r16, from commit `7c06cbc` with r15's stage inputs,
 failed the sign-off on one check: its Liberty views differ from the
@@ -29,8 +29,15 @@ hold buffers had been added in an order that followed memory addresses
 (design review R27). Main now adds them in the order of their pin names,
 which changes their names but not their cells or places, and runs
 OpenROAD with address randomization off. Apart from that, main's flow is
-r15's. The release run is to be made again from a commit whose views come
-from a run of this flow.
+r15's.
+
+Run r17, a full `make signoff` of this flow from a clean checkout of
+commit `c890398`, repeated the earlier runs of the fixed flow byte for
+byte through global route and passed every check but the rebuilt
+comparison, which it made against r15's views. Its views are now in
+`views/`, and `signoff run --only rebuilt` passes on its build. The
+release run is to be made from a commit with these views (run record
+r17).
 
 The flow has a clock tree designed from the floorplan, balanced again on
 global-route wires, synthesis without ABC's fanout buffers, hold margins by
@@ -66,7 +73,7 @@ floorplan takes it as fixed.
 | bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r15 |
 | slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r15 |
 | SRAM clocks about 50 ps ahead of their bank registers | 33.1 to 53.7 ps at FF, within the 30 to 70 ps band (`make check-final`) | r15 |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r15 |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r15; committed views from r17 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
 | about 50,000 placed cells | 100,402 at DISPARITY_RANGE 96, of them 5,081 hold buffers (4,584 + 76 at the clock-tree stage). The specification gives the corrected size | r01, r15 |
 
@@ -127,13 +134,16 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 ## Open items
 
 - Release 1.0 is not made: the release run r16 failed the rebuilt
-  comparison of the Liberty views (run record r16). The release notes
+  comparison of the Liberty views (run record r16), and no release run
+  has been made from a commit with r17's views. The release notes
   (Ieper-DPE release notes) give the tools and the known limitations that
   the release will carry.
-- The fixed flow has been run through global route only: two runs of the
-  tree stage and global route at 8 threads, side by side, wrote the same
-  databases byte for byte (run record r16). Whether the detailed route at
-  12 threads repeats exactly from the same database has not been shown.
+- Repeatability of the fixed flow: run r17 repeated two earlier runs of
+  the tree stage and global route byte for byte, as did a run of those
+  stages with address randomization on, and a second detailed route from
+  r17's global-route database at 12 threads wrote r17's routed database
+  byte for byte (run record r17). The stages after the route were not
+  repeated on r17's route.
 - OpenROAD's `repair_timing -setup` crashed (signal 11) in the ECO on the
   routed databases of r12 and r13 whenever it had work. The ECO repairs
   setup by its own threshold-voltage swaps. The crash is not explained.
