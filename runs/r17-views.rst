@@ -50,7 +50,10 @@ stages and sign-off ran beside it for its first 50 minutes. It wrote the
 same ``10_route.odb`` byte for byte, and its log gives the same lines
 apart from times and memory: the same track assignment, the same
 violations in every iteration, 594,821 um of wire. It took 2 h 5 min of
-router time against 2 h 9 min in r17. So the route at a fixed thread
+router time against 2 h 9 min in r17. The stage's extraction and reports
+that follow were the same too: its SPEF differs from r17's in the date
+line alone, and its cell, clock, corner and router reports are the same
+bytes. So the route at a fixed thread
 count repeats from the same database, and with the stages before it
 repeating as well, a release run from r17's stage inputs is expected to
 rebuild r17's views byte for byte.
