@@ -34,7 +34,9 @@ r15's.
 Run r17, a full `make signoff` of this flow from a clean checkout of
 commit `c890398`, repeated the earlier runs of the fixed flow byte for
 byte through global route and passed every check but the rebuilt
-comparison, which it made against r15's views. Its views are now in
+comparison, which it made against r15's views. A second detailed route
+from its global-route database, at the same 12 threads, wrote its routed
+database byte for byte. Its views are now in
 `views/`, and `signoff run --only rebuilt` passes on its build. The
 release run is to be made from a commit with these views (run record
 r17).
