@@ -19,6 +19,8 @@ module dpe_band_writer #(
   input  logic [37:0]  config_even,         // {width, threshold, gain, offset} by frame parity
   input  logic [37:0]  config_odd,
   output logic [3:0]   frame_count,
+  output logic [8:0]   band_count,
+  output logic         band_end_queued,
   input  logic [3:0]   other_frame_count,
 
   // PAIR STATE
@@ -66,6 +68,13 @@ module dpe_band_writer #(
   assign sof_accept = in_push && s_tuser;
   assign head_free = !head_valid_q || in_pop;
 
+  // A start of frame that has to wait at the head closes the input from the next beat on.
+  logic next_blocked;
+  logic head_hold_next;
+
+  assign head_hold_next = next_blocked &&
+                          (head_free ? (skid_valid_q ? skid_q[11] : in_push && s_tuser) : head_user_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
@@ -75,7 +84,7 @@ module dpe_band_writer #(
       if (head_free)
         head_valid_q <= skid_valid_q || in_push;
       skid_valid_q <= !head_free && (skid_valid_q || in_push);
-      s_tready <= head_free || !(skid_valid_q || in_push);
+      s_tready <= !head_hold_next && (head_free || !(skid_valid_q || in_push));
     end
   end
 
@@ -104,7 +113,7 @@ module dpe_band_writer #(
   logic        at_word_end_q;
   logic        at_line_end_q;
 
-  logic [3:0]  frame_lead;
+  logic [3:0]  next_lead;
   logic        sof_blocked_q;
   logic        start_frame;
   logic        take_pixel;
@@ -122,15 +131,19 @@ module dpe_band_writer #(
   logic [9:0]  next_width_last;
 
   assign frame_count = sof_count_q;
-  assign frame_lead = sof_count_q - other_frame_count;
+  assign band_count = band_q;
 
-  // A start of frame that would put this camera two frames ahead waits. The flag is registered, so
-  // it may hold a start one cycle longer after the other camera's start, never less.
+  // A start of frame that would put this camera two frames ahead waits. The flag is registered from
+  // this camera's count after the edge and the other's before it, so it may hold a start one cycle
+  // longer after the other camera's start, never less.
+  assign next_lead = sof_count_q + 4'(start_frame) - other_frame_count;
+  assign next_blocked = next_lead != 4'd0 && !next_lead[3];
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       sof_blocked_q <= 1'b0;
     else
-      sof_blocked_q <= synced_q && frame_lead == 4'd1;
+      sof_blocked_q <= next_blocked;
   end
 
   assign new_config = sof_count_q[0] ? config_even : config_odd;
@@ -251,6 +264,16 @@ module dpe_band_writer #(
 
   assign queue_full = queue_count_q == (QUEUE_PTR_W+1)'(QUEUE_DEPTH);
   assign queue_push = take_pixel && word_done;
+
+  // A band is complete but not yet written while its last word waits here.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      band_end_queued <= 1'b0;
+    else if (take_pixel && band_done)
+      band_end_queued <= 1'b1;
+    else if (band_full)
+      band_end_queued <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

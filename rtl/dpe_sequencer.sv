@@ -11,6 +11,9 @@ module dpe_sequencer (
   output logic [37:0] config_odd,
 
   // MONO PAIRS
+  input  logic [3:0]  mono_frame_count,
+  input  logic [8:0]  mono_band_count,
+  input  logic        mono_band_end_queued,
   input  logic        mono_band_full,
   input  logic        mono_band_full_pair,
   input  logic [3:0]  mono_pair_frame [2],
@@ -19,6 +22,9 @@ module dpe_sequencer (
   output logic [1:0]  mono_pair_held,
 
   // COLOR PAIRS
+  input  logic [3:0]  color_frame_count,
+  input  logic [8:0]  color_band_count,
+  input  logic        color_band_end_queued,
   input  logic        color_band_full,
   input  logic        color_band_full_pair,
   input  logic [3:0]  color_pair_frame [2],
@@ -109,9 +115,13 @@ module dpe_sequencer (
   logic [8:0] mono_band;
   logic [8:0] color_band;
   logic [3:0] frame_diff;
+  logic       mono_full;
+  logic       color_full;
   logic       both_full;
   logic       tags_equal;
   logic       mono_older;
+  logic       mono_passed;
+  logic       color_passed;
   logic       action;
   logic       pair_match_q;
   logic       discard_mono_q;
@@ -122,9 +132,26 @@ module dpe_sequencer (
   assign mono_band = mono_pair_band[mono_head_q];
   assign color_band = color_pair_band[color_head_q];
   assign frame_diff = mono_frame - color_frame;
-  assign both_full = mono_state_q[mono_head_q] == PAIR_FULL && color_state_q[color_head_q] == PAIR_FULL;
+  assign mono_full = mono_state_q[mono_head_q] == PAIR_FULL;
+  assign color_full = color_state_q[color_head_q] == PAIR_FULL;
+  assign both_full = mono_full && color_full;
   assign tags_equal = frame_diff == 4'd0 && mono_band == color_band;
   assign mono_older = frame_diff[3] || (frame_diff == 4'd0 && mono_band < color_band);
+
+  // UNPAIRABLE BANDS
+  // A complete band is discarded without waiting for the other camera's next band once that camera
+  // has moved past its tag with no complete band of its own left to write.
+  function automatic logic moved_past(input logic [3:0] frame, input logic [8:0] band,
+                                      input logic [3:0] tag_frame, input logic [8:0] tag_band);
+    logic [3:0] lead;
+    lead = frame - tag_frame;
+    return (lead != 4'd0 && !lead[3]) || (lead == 4'd0 && band > tag_band);
+  endfunction
+
+  assign mono_passed = !color_full && !color_band_end_queued &&
+                       moved_past(color_frame_count, color_band_count, mono_frame, mono_band);
+  assign color_passed = !mono_full && !mono_band_end_queued &&
+                        moved_past(mono_frame_count, mono_band_count, color_frame, color_band);
 
   // A decision is made on the states of the previous cycle, so every action clears them for one cycle.
   always_ff @(posedge clk) begin
@@ -134,8 +161,8 @@ module dpe_sequencer (
       discard_color_q <= 1'b0;
     end else begin
       pair_match_q <= both_full && tags_equal && !action;
-      discard_mono_q <= both_full && !tags_equal && mono_older && !action;
-      discard_color_q <= both_full && !tags_equal && !mono_older && !action;
+      discard_mono_q <= mono_full && (color_full ? !tags_equal && mono_older : mono_passed) && !action;
+      discard_color_q <= color_full && (mono_full ? !tags_equal && !mono_older : color_passed) && !action;
     end
   end
 
@@ -148,7 +175,7 @@ module dpe_sequencer (
   logic        next_out_set_q;
   logic        out_running_q;
   logic [37:0] set_config_q [2];
-  logic [3:0]  set_frame_q [2];
+  logic        set_first_q [2];
   logic        set_mono_pair_q [2];
   logic        set_color_pair_q [2];
 
@@ -158,10 +185,33 @@ module dpe_sequencer (
   assign result_threshold = set_config_q[done_set_q][27:22];
   assign unpaired = discard_mono_q || discard_color_q;
 
+  // FIRST BAND OF A FRAME
+  // Bands are output in the order they are matched. The frame of the last matched band is kept
+  // with a flag for 16 color starts of frame since, after which its 4-bit number means nothing.
+  logic [3:0] last_match_frame_q;
+  logic       last_match_valid_q;
+  logic       frames_wrapped_q;
+  logic       match_first;
+
+  assign match_first = !last_match_valid_q || frames_wrapped_q || color_frame != last_match_frame_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_match_valid_q <= 1'b0;
+      frames_wrapped_q <= 1'b0;
+    end else if (match_start) begin
+      last_match_valid_q <= 1'b1;
+      frames_wrapped_q <= 1'b0;
+    end else if (color_sof_accept && color_pin_frame_q + 4'd1 == last_match_frame_q) begin
+      frames_wrapped_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (match_start) begin
+      last_match_frame_q <= color_frame;
       set_config_q[start_set_q] <= color_pair_config[color_head_q];
-      set_frame_q[start_set_q] <= color_frame;
+      set_first_q[start_set_q] <= match_first;
       set_mono_pair_q[start_set_q] <= mono_head_q;
       set_color_pair_q[start_set_q] <= color_head_q;
       mono_match_pair <= mono_head_q;
@@ -170,29 +220,21 @@ module dpe_sequencer (
   end
 
   // OUTPUT START
-  logic       out_ready;
-  logic [3:0] last_out_frame_q;
-  logic       last_out_valid_q;
+  logic out_ready;
 
   assign out_ready = !out_running_q && set_done_q[next_out_set_q];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_start <= 1'b0;
-      last_out_valid_q <= 1'b0;
-    end else begin
+    else
       out_start <= out_ready;
-      if (out_ready) begin
-        last_out_valid_q <= 1'b1;
-        last_out_frame_q <= set_frame_q[next_out_set_q];
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (out_ready) begin
       out_config <= set_config_q[next_out_set_q];
-      out_first <= !last_out_valid_q || last_out_frame_q != set_frame_q[next_out_set_q];
+      out_first <= set_first_q[next_out_set_q];
       out_mono_pair <= set_mono_pair_q[next_out_set_q];
       out_color_pair <= set_color_pair_q[next_out_set_q];
       out_set <= next_out_set_q;

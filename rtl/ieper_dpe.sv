@@ -124,6 +124,8 @@ module ieper_dpe #(
   logic        mono_tready;
   logic        mono_sof_accept;
   logic [3:0]  mono_frame_count;
+  logic [8:0]  mono_band_count;
+  logic        mono_band_end_queued;
   logic [1:0]  mono_pair_free;
   logic [1:0]  mono_pair_held;
   logic        mono_wr_en;
@@ -141,6 +143,8 @@ module ieper_dpe #(
   logic        color_tready;
   logic        color_sof_accept;
   logic [3:0]  color_frame_count;
+  logic [8:0]  color_band_count;
+  logic        color_band_end_queued;
   logic [1:0]  color_pair_free;
   logic [1:0]  color_pair_held;
   logic        color_wr_en;
@@ -180,6 +184,8 @@ module ieper_dpe #(
     .config_even       (config_even),
     .config_odd        (config_odd),
     .frame_count       (mono_frame_count),
+    .band_count        (mono_band_count),
+    .band_end_queued   (mono_band_end_queued),
     .other_frame_count (color_frame_count),
     .pair_free         (mono_pair_free),
     .pair_held         (mono_pair_held),
@@ -217,6 +223,8 @@ module ieper_dpe #(
     .config_even       (config_even),
     .config_odd        (config_odd),
     .frame_count       (color_frame_count),
+    .band_count        (color_band_count),
+    .band_end_queued   (color_band_end_queued),
     .other_frame_count (mono_frame_count),
     .pair_free         (color_pair_free),
     .pair_held         (color_pair_held),
@@ -369,41 +377,47 @@ module ieper_dpe #(
   logic        unpaired;
 
   dpe_sequencer u_sequencer (
-    .clk                  (core_clk),
-    .rst_n                (core_rst_q_n),
-    .reg_config           (reg_config),
-    .mono_sof_accept      (mono_sof_accept),
-    .color_sof_accept     (color_sof_accept),
-    .config_even          (config_even),
-    .config_odd           (config_odd),
-    .mono_band_full       (mono_band_full),
-    .mono_band_full_pair  (mono_band_full_pair),
-    .mono_pair_frame      (mono_pair_frame),
-    .mono_pair_band       (mono_pair_band),
-    .mono_pair_free       (mono_pair_free),
-    .mono_pair_held       (mono_pair_held),
-    .color_band_full      (color_band_full),
-    .color_band_full_pair (color_band_full_pair),
-    .color_pair_frame     (color_pair_frame),
-    .color_pair_band      (color_pair_band),
-    .color_pair_config    (color_pair_config),
-    .color_pair_free      (color_pair_free),
-    .color_pair_held      (color_pair_held),
-    .match_start          (match_start),
-    .match_ready          (match_ready),
-    .match_width          (match_width),
-    .mono_match_pair      (mono_match_pair),
-    .color_match_pair     (color_match_pair),
-    .table_done           (table_done),
-    .result_threshold     (result_threshold),
-    .out_start            (out_start),
-    .out_config           (out_config),
-    .out_first            (out_first),
-    .out_mono_pair        (out_mono_pair),
-    .out_color_pair       (out_color_pair),
-    .out_set              (out_set),
-    .out_fetch_done       (fetch_done),
-    .unpaired             (unpaired)
+    .clk                   (core_clk),
+    .rst_n                 (core_rst_q_n),
+    .reg_config            (reg_config),
+    .mono_sof_accept       (mono_sof_accept),
+    .color_sof_accept      (color_sof_accept),
+    .config_even           (config_even),
+    .config_odd            (config_odd),
+    .mono_frame_count      (mono_frame_count),
+    .mono_band_count       (mono_band_count),
+    .mono_band_end_queued  (mono_band_end_queued),
+    .mono_band_full        (mono_band_full),
+    .mono_band_full_pair   (mono_band_full_pair),
+    .mono_pair_frame       (mono_pair_frame),
+    .mono_pair_band        (mono_pair_band),
+    .mono_pair_free        (mono_pair_free),
+    .mono_pair_held        (mono_pair_held),
+    .color_frame_count     (color_frame_count),
+    .color_band_count      (color_band_count),
+    .color_band_end_queued (color_band_end_queued),
+    .color_band_full       (color_band_full),
+    .color_band_full_pair  (color_band_full_pair),
+    .color_pair_frame      (color_pair_frame),
+    .color_pair_band       (color_pair_band),
+    .color_pair_config     (color_pair_config),
+    .color_pair_free       (color_pair_free),
+    .color_pair_held       (color_pair_held),
+    .match_start           (match_start),
+    .match_ready           (match_ready),
+    .match_width           (match_width),
+    .mono_match_pair       (mono_match_pair),
+    .color_match_pair      (color_match_pair),
+    .table_done            (table_done),
+    .result_threshold      (result_threshold),
+    .out_start             (out_start),
+    .out_config            (out_config),
+    .out_first             (out_first),
+    .out_mono_pair         (out_mono_pair),
+    .out_color_pair        (out_color_pair),
+    .out_set               (out_set),
+    .out_fetch_done        (fetch_done),
+    .unpaired              (unpaired)
   );
 
   // CROSS-CHECK
