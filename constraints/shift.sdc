@@ -3,6 +3,12 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The parent may deliver reg_clk up to 40 ps away from core_clk at the pins, so paths between the two
+# clocks carry that phase error on top of the clocks' own uncertainty.
+set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -setup 65
+set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -hold 48
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks reg_clk] -setup 65
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks reg_clk] -hold 48
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
