@@ -118,6 +118,38 @@ bench: | $(BENCH_BUILD)
 $(BENCH_BUILD):
 	mkdir -p $@
 
+# MATCHER UNIT BENCH
+# Every case runs from zeros, from all ones and from random starts. Seeds 8, 34, 44 and 74 start the first band's
+# color word limit below word 13, the start state that left row 0 of block 0 short before the limit was taken from
+# the incoming width.
+UNIT_BUILD := build/unit
+MATCHER_FILES := rtl/dpe_clock_gate.sv rtl/dpe_sad_lane.sv rtl/dpe_sad_array.sv rtl/dpe_grad_reader.sv rtl/dpe_matcher.sv
+MATCHER_CASES := $(patsubst %/bands.hex,%,$(sort $(wildcard tests/cases/matcher/*/bands.hex)))
+MATCHER_STARTS := zeros ones 1 2 3 4 8 34 44 74
+
+.PHONY: check-matcher
+check-matcher:
+	@test -n "$(MATCHER_CASES)" || { echo "FAIL no case in tests/cases/matcher"; exit 1; }
+	rm -rf $(UNIT_BUILD)/cases $(UNIT_BUILD)/runs
+	mkdir -p $(UNIT_BUILD)/runs
+	tests/cases/matcher/generate.sh $(UNIT_BUILD)/cases
+	diff -r -x README.rst -x generate.sh tests/cases/matcher $(UNIT_BUILD)/cases
+	verilator --binary --timing -j 4 -Wno-fatal --top-module dpe_matcher_tb --Mdir $(UNIT_BUILD)/obj \
+	  $(MATCHER_FILES) tb/models/ICGx2_ASAP7_75t_L.v tb/unit/dpe_matcher_tb.sv > $(UNIT_BUILD)/build.log 2>&1
+	@failed=0; for folder in $(MATCHER_CASES); do for start in $(MATCHER_STARTS); do \
+	  case $$start in \
+	    zeros) args= ;; \
+	    ones) args=+verilator+rand+reset+1 ;; \
+	    *) args="+verilator+rand+reset+2 +verilator+seed+$$start" ;; \
+	  esac; \
+	  log=$(UNIT_BUILD)/runs/$$(basename $$folder)_$$start.log; \
+	  if timeout 60 $(UNIT_BUILD)/obj/Vdpe_matcher_tb +dir=$$folder $$args > $$log 2>&1 && grep -q '^PASS$$' $$log; then \
+	    echo "pass $$(basename $$folder) $$start"; \
+	  else \
+	    echo "FAIL $$(basename $$folder) $$start"; grep -m 3 -E 'ERROR|Error|Fatal' $$log; failed=1; \
+	  fi; \
+	done; done; exit $$failed
+
 # MODEL AND CASES
 .PHONY: cases check-model
 cases:
@@ -155,6 +187,7 @@ ci:
 
 ci-function:
 	$(MAKE) check-model
+	$(MAKE) check-matcher
 	$(MAKE) check-compare-routes check-eco-markers
 	$(MAKE) signoff-function
 

@@ -155,7 +155,7 @@ module dpe_matcher_tb;
       address_valid_q[ch] <= rd_en[ch];
       address_q[ch] <= rd_addr[ch];
       address_band_q[ch] <= band;
-      if (rd_en[ch]) begin
+      if (rst_n && rd_en[ch]) begin
         if (band < 0) begin
           $display("ERROR cycle %0d: channel %0d reads before its band", cycle, ch);
           errors++;
@@ -182,6 +182,8 @@ module dpe_matcher_tb;
   end
 
   // RESULT CHECKS
+  // Nothing is judged while rst_n is low, because runs with
+  // +verilator+rand+reset+2 start every register at a random value.
   int cm_band = 0;
   int cm_next = 0;
   int mc_band = 0;
@@ -192,7 +194,7 @@ module dpe_matcher_tb;
   int first_result_cycle = -1;
 
   always @(posedge clk) begin
-    if (cm_valid) begin
+    if (rst_n && cm_valid) begin
       logic [41:0] want;
       want = expected[cm_band * MAX_BLOCKS + cm_next];
       if (first_result_cycle < 0)
@@ -219,7 +221,7 @@ module dpe_matcher_tb;
         last_result_cycle = cycle;
       end
     end
-    if (mc_valid) begin
+    if (rst_n && mc_valid) begin
       logic [41:0] want;
       want = expected[mc_band * MAX_BLOCKS + mc_next];
       checked++;
@@ -233,7 +235,7 @@ module dpe_matcher_tb;
         mc_band++;
       end
     end
-    if (band_done) begin
+    if (rst_n && band_done) begin
       done_count++;
       if (cycle != last_result_cycle + 1) begin
         $display("ERROR cycle %0d: band_done not one cycle after the last result", cycle);

@@ -85,6 +85,16 @@ def scene(width, disparity_range, sparse, rng):
     return mono.astype(np.int64), color.astype(np.int64)
 
 
+def shifted_scene(width, shift, rng):
+    """Textured mono, and color that shows the same scene shifted right by
+    the given columns, with fresh texture where the shift leaves no mono."""
+    base = np.cumsum(rng.integers(-40, 41, size=(8, width + shift)), axis=1)
+    base = np.clip(base - base.min() + 100, 0, 1023)
+    mono = base[:, shift:shift + width].copy()
+    color = np.clip(base[:, :width] + rng.integers(-3, 4, size=(8, width)), 0, 1023)
+    return mono.astype(np.int64), color.astype(np.int64)
+
+
 def results(mono, color, disparity_range):
     """dcm, best cost and texture of color blocks, dmc of mono blocks."""
     width = mono.shape[1]
@@ -125,6 +135,7 @@ def main():
     parser.add_argument("--widths", default="640")
     parser.add_argument("--gaps", default="")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--shift", type=int, help="every band is the shifted scene at this disparity")
     args = parser.parse_args()
 
     widths = [int(w) for w in args.widths.split(",")]
@@ -137,7 +148,10 @@ def main():
     expected = []
     for band, width in enumerate(widths):
         assert width % 8 == 0 and 136 <= width <= 640
-        mono, color = scene(width, args.range, band % 2 == 1, rng)
+        if args.shift is None:
+            mono, color = scene(width, args.range, band % 2 == 1, rng)
+        else:
+            mono, color = shifted_scene(width, args.shift, rng)
         for camera, band in (("mono", mono), ("color", color)):
             even, odd = bank_images(band, rng)
             banks[camera + "_even"] += even

@@ -111,6 +111,7 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
 ## Use
 
     make bench        # the self-checking bench on the RTL (Verilator)
+    make check-matcher  # the matcher's unit bench at DISPARITY_RANGE 128, every case from zeros, ones and random starts
     make cases        # regenerate tests/cases from the model
     make flow         # synthesis through detailed placement, with the layout picture
     make ci           # what CI runs: the README's test command
@@ -123,7 +124,7 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
     make eco-wires ECO_DB=... ECO_EDIT=...  # a wire change on a routed database, only the changed nets routed again
 
 The test command that CI runs is `make ci`: the schedule model check
-(`make check-model`), the tests of the route comparison and of the wire
+(`make check-model`), the matcher's unit bench (`make check-matcher`), the tests of the route comparison and of the wire
 ECO's marker rule on hand-written cases, the sign-off command's lock, design, bench, coverage
 and mutant checks, the flow through detailed placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
