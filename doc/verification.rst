@@ -185,6 +185,10 @@ check                     what it holds                               seen to fa
                           placed netlist)
 ``make check-model``      model against the written formulas, cases   the schedule with consumption one cycle
                           rebuild exactly, schedule checker           after the first word lands
+``make check-matcher``    matcher unit bench at DISPARITY_RANGE 128   the color word limit of row 0 of block 0
+                          against the golden script, each case from   taken a cycle late from the unreset width
+                          zeros, ones and eight random starts, cases  (``power_up_shift`` with seeds 8, 34, 44
+                          rebuild exactly                             and 74, ``bands`` with seed 44)
 ``make check-final``      SLVT at most 35% of logic cells             two of every five cells swapped to SLVT
 (part ``slvt``)                                                       (40.1% reported)
 ``make check-final``      slice registers within 1 um of their site   one lane input register moved 2 um

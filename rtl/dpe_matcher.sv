@@ -45,15 +45,16 @@ module dpe_matcher #(
   logic [9:0] width_q;
   logic [5:0] last_word_q;    // NW - 1
 
+  // floor(x / 10) is (x * 205) >> 11 for every x below 1024. The last word
+  // is loaded from the incoming width at the start edge, because row 0 of
+  // block 0 is requested in the next cycle and stops at this word. A copy
+  // taken a cycle later from width_q would give that row the power-up value
+  // in the first band after reset.
   always_ff @(posedge clk)
-    if (start)
+    if (start) begin
       width_q <= width;
-
-  // floor(x / 10) is (x * 205) >> 11 for every x below 1024. The value lags
-  // the start by a cycle, which is safe because block 0 ends at column
-  // D + 6 <= 134 and never reaches the last word.
-  always_ff @(posedge clk)
-    last_word_q <= 6'((21'(width_q - 10'd1) * 21'd205) >> 11);
+      last_word_q <= 6'((21'(width - 10'd1) * 21'd205) >> 11);
+    end
 
   // REQUEST SCHEDULE
   logic       running_q;
