@@ -119,9 +119,8 @@ $(BENCH_BUILD):
 	mkdir -p $@
 
 # MATCHER UNIT BENCH
-# Every case runs from zeros, from all ones and from random starts. Seeds 8, 34, 44 and 74 start the first band's
-# color word limit below word 13, the start state that left row 0 of block 0 short before the limit was taken from
-# the incoming width.
+# Every case runs from zeros, from all ones and from random starts. With a limit derived from the unreset width_q,
+# seeds 4, 8, 34, 44 and 74 would cut row 0 of block 0 of the first band at word 11, 6, 4, 1 and 8 instead of 13.
 UNIT_BUILD := build/unit
 MATCHER_FILES := rtl/dpe_clock_gate.sv rtl/dpe_sad_lane.sv rtl/dpe_sad_array.sv rtl/dpe_grad_reader.sv rtl/dpe_matcher.sv
 MATCHER_CASES := $(patsubst %/bands.hex,%,$(sort $(wildcard tests/cases/matcher/*/bands.hex)))
