@@ -47,9 +47,7 @@ module dpe_matcher #(
 
   // floor(x / 10) is (x * 205) >> 11 for every x below 1024. The last word
   // is loaded from the incoming width at the start edge, because row 0 of
-  // block 0 is requested in the next cycle and stops at this word. A copy
-  // taken a cycle later from width_q would give that row the power-up value
-  // in the first band after reset.
+  // block 0 is requested in the next cycle and stops at this word.
   always_ff @(posedge clk)
     if (start) begin
       width_q <= width;
