@@ -606,6 +606,66 @@ def sof_midband(noise):
     return Case("sof_midband", [segment], status=[status], valid=(0.4, 0.9))
 
 
+def frames_ahead(noise):
+    def frame(width, threshold, gain, offset, disparity, bands=1):
+        config = dpe.FrameConfig(width=width, threshold=threshold, gain=gain, offset=offset)
+        color, mono, scene_disparity = scene(noise, width, [[(0, disparity + 3 * band)] for band in range(bands)])
+        return Frame(config, mono, color, scene_disparity)
+
+    drops = dpe.MONO_SOF_DROP | dpe.COLOR_SOF_DROP
+
+    # one-pixel frames back to back on mono, new registers for every frame after the second
+    burst = Segment()
+    burst.add(frame(136, 16, 1024, 0, 30))
+    short = frame(136, 20, 1100, -12, 10)
+    burst.add(short, 1, 1)
+    burst.add(short, 1, 2)
+    burst.add(frame(136, 28, 900, 20, 45))
+    burst.add(frame(144, 24, 1150, 8, 10), 2, 1)
+    burst.add(frame(136, 12, 1240, -30, 60))
+    burst.add(frame(144, 18, 990, 0, 10), 1, 1)
+
+    # mono one frame ahead at W = 168, then two one-pixel frames at W = 136
+    overwrite = Segment()
+    overwrite.add(frame(136, 16, 1024, 0, 25))
+    overwrite.add(frame(168, 35, 2528, 168, 50))
+    narrow = frame(136, 9, 700, -60, 10)
+    overwrite.add(narrow, 1, 1)
+    overwrite.add(narrow, 1, 1)
+
+    # the leading camera completes three bands of a frame that the other left without one
+    def unpairable(lead):
+        segment = Segment()
+        frames = [frame(152, 16, 1024, 0, 35), frame(152, 22, 1080, -16, 40, bands=3),
+                  frame(152, 14, 960, 24, 55), frame(152, 30, 1130, 6, 70)]
+        cut = [(None, None), (None, 99), (None, 53), (None, None)]
+        for each, (lead_beats, other_beats) in zip(frames, cut):
+            if lead == "mono":
+                segment.add(each, lead_beats, other_beats)
+            else:
+                segment.add(each, other_beats, lead_beats)
+        return segment
+
+    # color leaves a frame of three mono bands after one band and is then idle
+    idle = Segment()
+    idle.add(frame(136, 16, 1024, 0, 65, bands=3), None, 8 * 136 + 5)
+    idle.add(frame(136, 20, 1060, 4, 10), 0, 3)
+
+    # 15 and then 31 frames without a band between frames that are output
+    quiet = Segment()
+    config = dpe.FrameConfig(width=136, threshold=16, gain=1024, offset=0)
+    for gap, disparity in ((15, 20), (31, 50), (0, 80)):
+        color, mono, scene_disparity = scene(noise, 136, [[(0, disparity)]])
+        quiet.add(Frame(config, mono, color, scene_disparity))
+        for _ in range(gap):
+            quiet.add(Frame(config, mono, color, None), 3, 3)
+
+    segments = [burst, overwrite, unpairable("mono"), unpairable("color"), idle, quiet]
+    status = [drops, drops, dpe.UNPAIRED | dpe.COLOR_SOF_DROP, dpe.UNPAIRED | dpe.MONO_SOF_DROP,
+              dpe.UNPAIRED | dpe.COLOR_SOF_DROP, drops]
+    return Case("frames_ahead", segments, status=status)
+
+
 # Winning disparities of the targets. Every lane wins in the exact frames, and every lane sits
 # on each side of the threshold with either kind of roaring line. The threshold frames come in
 # pairs whose runner-ups are spread over the lanes together.
@@ -744,6 +804,7 @@ CASE_BUILDERS = [
     (line_errors, 1008),
     (sof_midband, 1009),
     (arith, 1010),
+    (frames_ahead, 1011),
 ]
 
 

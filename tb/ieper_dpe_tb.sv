@@ -264,12 +264,16 @@ module ieper_dpe_tb;
   int hold_percent = 0;
   bit vary_hold = 1'b0;
   int next_beat [2] = '{1, 1};
+  int beat_limit [2] = '{MAX_BEATS, MAX_BEATS};  // last beat each driver may offer
+  int watch_beat [2] = '{0, 0};
+  longint watch_edge [2] = '{0, 0};              // edge that took the watched beat
   int sof_accepted [2] = '{0, 0};
   int frames_programmed = 0;
   bit core_reset_request = 1'b1;
   bit restart_request = 1'b0;
   longint restart_cycle = 0;
   longint config_waits = 0;
+  bit early_config = 1'b0;
 
   // Output hold-off for each 256-cycle stretch of the backpressure run.
   int hold_choices [4] = '{50, 80, 90, 100};
@@ -285,6 +289,7 @@ module ieper_dpe_tb;
     for (int c = 0; c < 2; c++) begin
       if (cam_valid[c] && cam_ready[c]) begin
         if (cam_user[c]) sof_accepted[c]++;
+        if (next_beat[c] == watch_beat[c]) watch_edge[c] = core_cycle;
         next_beat[c]++;
       end
       if (restart_request) begin
@@ -293,7 +298,8 @@ module ieper_dpe_tb;
       end
       if (restart_request || !cam_valid[c] || cam_ready[c]) begin
         word = beat_word(c, next_beat[c]);
-        offer = drive_enable && next_beat[c] <= beat_total[c] && core_cycle >= drive_start[c];
+        offer = drive_enable && next_beat[c] <= beat_total[c] && next_beat[c] <= beat_limit[c]
+                && core_cycle >= drive_start[c];
         if (offer && word[11] && sof_accepted[c] < frame_total && sof_accepted[c] >= frames_programmed) begin
           offer = 1'b0;
           config_waits++;
@@ -346,6 +352,17 @@ module ieper_dpe_tb;
   bit hold_known = 1'b0;
   logic [17:0] hold_value = '0;
 
+  // Starts of frame taken at the pins since the core reset. A camera two
+  // ahead holds its last TUSER beat and takes nothing until the other
+  // camera's next start of frame.
+  int sof_seen [2] = '{0, 0};
+  bit sof_held [2] = '{1'b0, 1'b0};
+  bit hold_reported [2] = '{1'b0, 1'b0};
+  bit release_open [2] = '{1'b0, 1'b0};
+  longint release_edge [2] = '{0, 0};
+  int release_count = 0;
+  longint release_most = 0;
+
   function automatic string beat_text(logic [12:0] beat);
     return $sformatf("TUSER %0d TLAST %0d flag %0d luma %0d", beat[12], beat[11], beat[10], beat[9:0]);
   endfunction
@@ -374,6 +391,40 @@ module ieper_dpe_tb;
     last_out_cycle = core_cycle;
   endfunction
 
+  function automatic string camera_name(int c);
+    return c == 0 ? "mono" : "color";
+  endfunction
+
+  // Release time counts the cycles from the edge that takes the other
+  // camera's start of frame to the end of the first cycle with TREADY high.
+  function automatic void check_frame_hold();
+    int lead;
+    for (int c = 0; c < 2; c++) begin
+      if (sof_held[c] && cam_ready[c] && !hold_reported[c]) begin
+        fail($sformatf("%s TREADY is high while it waits two frames ahead, %0d starts of frame taken against %0d on %s",
+                       camera_name(c), sof_seen[c], sof_seen[1 - c], camera_name(1 - c)));
+        hold_reported[c] = 1'b1;
+      end
+      if (release_open[c] && cam_ready[c]) begin
+        release_open[c] = 1'b0;
+        release_count++;
+        if (core_cycle - release_edge[c] > release_most) release_most = core_cycle - release_edge[c];
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (cam_valid[c] && cam_ready[c] && cam_user[c]) sof_seen[c]++;
+    end
+    for (int c = 0; c < 2; c++) begin
+      lead = sof_seen[c] - sof_seen[1 - c];
+      if (sof_held[c] && lead < 2) begin
+        release_open[c] = 1'b1;
+        release_edge[c] = core_cycle;
+      end
+      if (!sof_held[c] && lead >= 2) hold_reported[c] = 1'b0;
+      sof_held[c] = lead >= 2;
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     bit in_reset;
     logic [17:0] value;
@@ -390,8 +441,12 @@ module ieper_dpe_tb;
                        s_mono_tready, s_color_tready, m_luma_tvalid));
       out_waiting = 1'b0;
       hold_known = 1'b0;
+      sof_seen = '{0, 0};
+      sof_held = '{1'b0, 1'b0};
+      release_open = '{1'b0, 1'b0};
     end
     if (core_cycle > 2 && !in_reset) begin
+      check_frame_hold();
       for (int c = 0; c < 2; c++) begin
         if (cam_valid[c] && cam_ready[c]) begin
           if (run_accepted[c] == 0) first_accept[c] = core_cycle;
@@ -455,10 +510,25 @@ module ieper_dpe_tb;
     first_program = 1'b0;
   endtask
 
+  function automatic bit registers_hold(int f);
+    logic [7:0] addresses [4] = '{ADDR_STRIPE_WIDTH, ADDR_THRESHOLD, ADDR_GAIN, ADDR_OFFSET};
+    for (int field = 0; field < 4; field++) begin
+      if (model_reg[addresses[field][4:2]] != frame_value(f, field)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Frame f is written after the first start of frame of frame f-1 has been
-  // taken, and its own start of frame waits for it in the drivers.
+  // taken, and its own start of frame waits for it in the drivers. With
+  // early_config, a frame whose values are already in the registers is
+  // released at once, so that its start of frame can follow the one before
+  // it in the next cycle.
   task automatic frame_programmer(int own_generation, int first_frame);
     for (int f = first_frame; f < frame_total; f++) begin
+      if (early_config && registers_hold(f)) begin
+        frames_programmed = f + 1;
+        continue;
+      end
       while (sof_first() < f) begin
         @(negedge core_clk);
         if (own_generation != generation) return;

@@ -176,12 +176,20 @@ endtask
 
 // FRAMES AHEAD
 // Color starts a frame and a half late, so mono reaches its third start of
-// frame before color's second and must wait there.
+// frame before color's second and must wait there. The directed segments of
+// tests/cases/frames_ahead follow.
 task automatic test_frames_ahead();
   int sof [3] = '{0, 0, 0};
   int found = 0;
   int delay;
+  int directed;
   longint least;
+
+  // +directed=k runs the directed segments alone, from segment k on
+  if ($value$plusargs("directed=%d", directed)) begin
+    frames_ahead_directed(directed);
+    return;
+  end
   if (!load_segment(0)) begin
     fail($sformatf("no segment 0 in %s", case_dir));
     return;
@@ -202,6 +210,182 @@ task automatic test_frames_ahead();
                    segment_stalls[0], delay, least));
   $display("NOTE color %0d cycles behind: stalls mono %0d color %0d, at least %0d on mono",
            delay, segment_stalls[0], segment_stalls[1], least);
+  frames_ahead_directed(0);
+endtask
+
+// Beat index of camera c's start of frame f, one past the stream when it has none.
+function automatic int sof_beat(int c, int f);
+  int found = 0;
+  for (int i = 1; i <= beat_total[c]; i++) begin
+    if (beat_word(c, i)[11]) begin
+      if (found == f) return i;
+      found++;
+    end
+  end
+  return beat_total[c] + 1;
+endfunction
+
+function automatic longint traffic();
+  return run_accepted[0] + run_accepted[1] + beats_checked;
+endfunction
+
+// Fails when no input beat is taken and no output beat leaves for the
+// limit, which a lasting stall of both inputs would show.
+task automatic wait_taken(int c, int last_beat, int limit);
+  longint seen = traffic();
+  longint since = core_cycle;
+  while (next_beat[c] <= last_beat && next_beat[c] <= beat_total[c]) begin
+    @(negedge core_clk);
+    if (traffic() != seen) begin
+      seen = traffic();
+      since = core_cycle;
+    end else if (core_cycle - since > limit) begin
+      fail($sformatf("segment %0d: nothing taken or sent for %0d cycles, mono at beat %0d of %0d, color at beat %0d of %0d",
+                     segment, limit, next_beat[0], beat_total[0], next_beat[1], beat_total[1]));
+      return;
+    end
+  end
+endtask
+
+// Waits until camera c has taken nothing for the given cycles.
+task automatic wait_quiet(int c, int cycles);
+  int last = next_beat[c];
+  int still = 0;
+  while (next_beat[c] <= beat_total[c] && still < cycles) begin
+    @(negedge core_clk);
+    still = next_beat[c] == last ? still + 1 : 0;
+    last = next_beat[c];
+  end
+endtask
+
+// STATUS is read back to back until UNPAIRED shows. The bit was recorded
+// between the edges that took the last read without it and the first read
+// with it.
+task automatic time_unpaired(int limit, output longint cleared_edge, output longint set_edge);
+  logic [31:0] data;
+  logic [1:0] resp;
+  longint taken;
+  longint start = core_cycle;
+  cleared_edge = core_cycle;
+  set_edge = 0;
+  while (set_edge == 0 && core_cycle - start < limit) begin
+    axil_claim();
+    axil_read_timed(ADDR_STATUS, 0, data, resp, taken);
+    axil_release();
+    if (data[4]) set_edge = 2 * taken - 1;
+    else cleared_edge = 2 * taken - 1;
+  end
+endtask
+
+longint unpaired_most = 0;
+
+// The event that leaves a band of camera c without a partner is the later
+// of its own last beat and the other camera's start of frame.
+function automatic void watch_unpaired(int c, int band_end, int other_sof);
+  watch_beat[c] = band_end;
+  watch_beat[1 - c] = other_sof;
+  watch_edge = '{0, 0};
+endfunction
+
+task automatic check_unpaired_time(int c);
+  longint cleared_edge;
+  longint set_edge;
+  longint event_edge;
+  int limit = 8 * int'(frame_value(0, 0));
+  while (watch_edge[c] == 0 || watch_edge[1 - c] == 0) begin
+    @(negedge core_clk);
+    if (!drive_enable) return;
+  end
+  event_edge = watch_edge[0] > watch_edge[1] ? watch_edge[0] : watch_edge[1];
+  time_unpaired(limit, cleared_edge, set_edge);
+  if (set_edge == 0) begin
+    fail($sformatf("segment %0d: UNPAIRED not set %0d cycles after the %s band became unpairable at cycle %0d",
+                   segment, limit, camera_name(c), event_edge));
+    return;
+  end
+  $display("NOTE segment %0d: UNPAIRED recorded %0d to %0d cycles after the %s band became unpairable",
+           segment, cleared_edge - event_edge, set_edge - event_edge, camera_name(c));
+  if (set_edge - event_edge > unpaired_most) unpaired_most = set_edge - event_edge;
+endtask
+
+task automatic finish_directed();
+  wait_taken(0, beat_total[0], 24 * widest_stripe() + 4000);
+  wait_taken(1, beat_total[1], 24 * widest_stripe() + 4000);
+  if (inputs_done()) wait_output();
+  drive_enable = 1'b0;
+  check_status(status_expect);
+  beat_limit = '{MAX_BEATS, MAX_BEATS};
+  $display("NOTE segment %0d done: %0d beats checked, stalls mono %0d color %0d",
+           segment, out_count, segment_stalls[0], segment_stalls[1]);
+endtask
+
+// Both cameras complete frame 0, then the leading camera sends everything
+// it can before the other one goes on.
+task automatic run_lead_first(int lead);
+  for (int c = 0; c < 2; c++) beat_limit[c] = sof_beat(c, 1) - 1;
+  start_segment(0, 0);
+  wait_taken(0, beat_limit[0], 4000);
+  wait_taken(1, beat_limit[1], 4000);
+  beat_limit[lead] = MAX_BEATS;
+  wait_quiet(lead, 200);
+  beat_limit[1 - lead] = MAX_BEATS;
+  finish_directed();
+endtask
+
+// The lead camera starts frame 1. The other camera then sends frames 1 and
+// 2 without a band and waits at its third start of frame, which only the
+// lead camera's start of frame 2 releases, after three bands of frame 1
+// that have no partner.
+task automatic run_unpairable(int lead);
+  int width = int'(frame_value(1, 0));
+  for (int c = 0; c < 2; c++) beat_limit[c] = sof_beat(c, 1) - 1;
+  beat_limit[lead] = sof_beat(lead, 1);
+  watch_unpaired(lead, sof_beat(lead, 1) + 8 * width - 1, sof_beat(1 - lead, 2));
+  start_segment(0, 0);
+  wait_taken(lead, beat_limit[lead], 4000);
+  wait_taken(1 - lead, beat_limit[1 - lead], 4000);
+  beat_limit[1 - lead] = MAX_BEATS;
+  wait_quiet(1 - lead, 200);
+  beat_limit[lead] = MAX_BEATS;
+  check_unpaired_time(lead);
+  finish_directed();
+endtask
+
+task automatic run_idle_color();
+  int width = int'(frame_value(0, 0));
+  watch_unpaired(0, 16 * width, sof_beat(1, 1));
+  start_segment(0, 0);
+  check_unpaired_time(0);
+  finish_directed();
+endtask
+
+// Segments of tests/cases/frames_ahead from the given one on.
+task automatic frames_ahead_directed(int first);
+  case_dir = "tests/cases/frames_ahead";
+  early_config = 1'b1;
+  for (int k = first; k < 6; k++) begin
+    core_reset_pulse(4);
+    if (!load_segment(k)) begin
+      fail($sformatf("frames_ahead needs segment %0d in %s", k, case_dir));
+      return;
+    end
+    set_deadline($sformatf("frames_ahead segment %0d", k), 400_000);
+    case (k)
+      0, 1: run_lead_first(0);
+      2: run_unpairable(0);
+      3: run_unpairable(1);
+      4: run_idle_color();
+      default: begin
+        start_segment(0, 0);
+        finish_directed();
+      end
+    endcase
+  end
+  early_config = 1'b0;
+  if (first == 0 && release_count == 0) fail("no held start of frame was released");
+  $display("NOTE %0d held starts of frame released, TREADY high again at most %0d cycles after the other camera's start of frame",
+           release_count, release_most);
+  $display("NOTE UNPAIRED recorded at most %0d cycles after a band became unpairable", unpaired_most);
 endtask
 
 // WIDTH CHANGE
