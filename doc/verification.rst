@@ -133,7 +133,22 @@ From the repository root::
     build/tb/obj/Vieper_dpe_tb +test=skew +period_ns=0.8333
 
 ``+seed=N`` seeds the random pacing, ``+case_dir=DIR`` reads another case
-folder and ``+skew_small=N`` changes the short skew.
+folder and ``+skew_small=N`` changes the short skew. A negative N puts color
+ahead by -N cycles in place of mono. ``-GDISPARITY_RANGE=128`` on the
+verilator line builds the design at a range of 128, while the case files keep
+their expectation at 96.
+
+The first stall of the Ieper-DPE specification, section Stalls, is found with
+the ``skew`` run on either side of the lead that first stalls::
+
+    for skew in 39 40 -40 -41; do
+      build/tb/obj/Vieper_dpe_tb +test=skew +skew_small=$skew +period_ns=0.8333 | grep -m 1 'segment 0 done'
+    done
+
+The first run of each skew prints the stalls of the leading input, 0, 1, 0
+and 1 cycles at a range of 96. At 128 the bench is built into
+``build/tb128/obj`` with ``-GDISPARITY_RANGE=128`` and run with the skews 36,
+37, -37 and -38. A skew that stalls makes the run fail, as it should.
 
 Function checks of the sign-off command
 ---------------------------------------

@@ -152,7 +152,8 @@ endtask
 
 // SKEW
 // Each segment runs twice: mono ahead by the specified tolerance, which must not stall,
-// then color ahead by a band and a half.
+// then color ahead by a band and a half. A negative +skew_small puts color ahead in the
+// first run instead.
 task automatic test_skew();
   int near_skew = 32;
   int far_skew;
@@ -160,7 +161,8 @@ task automatic test_skew();
   void'($value$plusargs("skew_small=%d", near_skew));
   while (load_segment(k)) begin
     if (k > 0) core_reset_pulse(4);
-    start_segment(0, near_skew);
+    if (near_skew < 0) start_segment(-near_skew, 0);
+    else start_segment(0, near_skew);
     finish_segment();
     if (!streams_aligned()) fail("skew needs streams with the same starts of frame");
     check_stalls(stall_bound());
