@@ -165,9 +165,12 @@ Stalls
 
 With both inputs offered one pixel per cycle, with their starts of frame
 within 32 cycles of each other, and with TREADY high on the output, the
-inputs never stall. This skew tolerance has a small margin: at W = 320 the
-first stall cycle comes with mono 40 cycles ahead, or with color 48 cycles
-ahead (measured with the bench at commit ``ab2c0e7``).
+inputs never stall. This skew tolerance has a small margin. In a frame of
+four bands at W = 320, started from idle, the first stall cycle comes with
+mono 40 cycles ahead or color 41 cycles ahead at DISPARITY_RANGE 96, and
+with mono 37 or color 38 cycles ahead at 128. These were measured with the
+testbench's ``skew`` run and ``+skew_small`` at commit ``e708ba1``, as the
+Verification document describes in its section Running.
 
 An input stalls (TREADY low) only:
 
@@ -400,18 +403,18 @@ Band k fills during period T(k) of 8W cycles, is matched during T(k+1), and
 is sent out from early in T(k+2), while band k+2 writes into the same pair.
 The latencies below are in core cycles.
 
-==============================================  ============================
+==============================================  ===============================================================
 step                                            latency
-==============================================  ============================
+==============================================  ===============================================================
 pixel 10w+10 accepted to SRAM write of word w   5 edges (queue empty)
-last pixel of a band to start of matching       5
+last pixel of a band to start of matching       5, or 6 when W mod 10 = 2 (W = 152, 192, ..., 632)
 start of matching to request of block b row r   2 + 64b + 8r
 request to word in the read-data register       3
 first word landed to pass 0 of the row          S - 7 (5 at D = 96)
 start of matching to result of block b          82 + 64b (D = 96)
 last result to output start                     12
-output start to first output beat               9
-==============================================  ============================
+output start to first output beat               9, counted to the edge at which the beat is taken (TREADY high)
+==============================================  ===============================================================
 
 Write queues. Each writer passes its words through a short queue, and a word
 leaves the queue only when its bank slot may be written: the pair is free, or

@@ -128,6 +128,7 @@ Running
 
 From the repository root::
 
+    mkdir -p build/tb
     verilator --binary --timing -Wno-fatal --top-module ieper_dpe_tb -Itb \
         --Mdir build/tb/obj <RTL files of design.json> tb/models/*.v tb/ieper_dpe_tb.sv
     build/tb/obj/Vieper_dpe_tb +test=skew +period_ns=0.8333
