@@ -66,7 +66,12 @@ m_luma_tlast        out        last pixel of a line (column W-1)
 
 Once TVALID is high it stays high, with TDATA, TUSER and TLAST unchanged,
 until the beat is taken. Only a core reset ends a beat that was not taken.
-While TVALID is low, TDATA, TUSER and TLAST hold the last beat's values.
+While TVALID is low, TDATA, TUSER and TLAST hold the last beat's values,
+except after a core reset. From the cycle in which ``core_rst_n`` goes low
+until the next beat, TDATA is undefined, since the output register can still
+load a beat in that cycle that is never presented. TUSER and TLAST are low
+from the second cycle after the pin goes low until the next beat. In the two
+cycles before, they may still show the last beat or the one never presented.
 
 Register interface
 ------------------
@@ -99,9 +104,10 @@ s_axil_rready       in
 Address bits 1:0 are ignored. The write address and write data may come in
 either order or together; the write takes effect at the edge where the later
 of the two is accepted, and the response follows in the next cycle. A new
-write address or data is not accepted while a write response is waiting.
-Reads are handled alike: one outstanding read, data in the cycle after the
-address is accepted.
+write address or data is accepted from the cycle after the write response is
+taken. Reads are handled alike: one outstanding read, data in the cycle after
+the address is accepted, and a new read address accepted from the cycle after
+the read data is taken.
 
 A read and a write in the same cycle are both served. A read accepted at the
 same edge at which a write to the same register takes effect returns the
@@ -141,7 +147,11 @@ bit  name              set when
 ===  ================  ============================================================
 
 Status events are recorded on ``core_clk`` (WIDTH_REJECT on ``reg_clk``) and
-move to STATUS at the next ``reg_clk`` edge. A read at a ``reg_clk`` edge
+move to STATUS at the next ``reg_clk`` edge. A line error or a start-of-frame
+drop is recorded at the second ``core_clk`` edge after the edge that accepts
+the beat causing it, later by the cycles that the beat waits in a stalled
+input. A start of frame that waits because it would put its camera two frames
+ahead records its drop when it is released. A read at a ``reg_clk`` edge
 returns the events before that edge. A clearing write at an edge also clears
 the events waiting to move; an event at that same edge stays set. Either
 reset clears all six bits, and a register reset also drops the events that
