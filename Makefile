@@ -143,8 +143,8 @@ signoff-early: $(BUILD)/7_dpl.odb
 signoff: $(BUILD)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ieper_dpe $(SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) -k check-floorplan scan-sim xprop check-final views-check CHECK_DESIGN=$(BUILD)/final.odb \
-	  CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
+	$(MAKE) -k check-floorplan scan-sim xprop check-final check-running-min views-check \
+	  CHECK_DESIGN=$(BUILD)/final.odb CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
 	exit $$verdict
 
 # CI
@@ -161,4 +161,6 @@ ci-function:
 ci-flow:
 	$(MAKE) $(BUILD)/7_dpl.odb $(BUILD)/reports/7_dpl.slices
 	$(MAKE) check-floorplan
+	$(MAKE) check-running-min CHECK_DESIGN=$(BUILD)/7_dpl.odb
+	$(MAKE) check-running-min-fault
 	$(MAKE) signoff-early

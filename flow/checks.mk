@@ -25,3 +25,32 @@ export SRAM_ADVANCE_TOLERANCE := 20
 check-final: flow/check_final.tcl flow/slices.tcl
 	CHECK_DB=$(CHECK_FINAL_DB) CHECK_SPEF=$(CHECK_FINAL_DB:.odb=.spef) CHECK_SITES=$(BUILD)/4_slices.sites \
 	  $(OPENROAD) -log $(CHECK_BUILD)/check_final.log flow/check_final.tcl
+
+# RUNNING MINIMUM
+# Each array with the width of its compare key. The color-to-mono array excludes no candidate, so synthesis drops key
+# bit 14 there.
+export RUNNING_MIN_ARRAYS := u_matcher.u_cm_array:14 u_matcher.u_mc_array:15
+# The final database is checked unless CHECK_DESIGN is given, because the default CHECK_DESIGN is the placed one.
+RUNNING_MIN_DB := $(if $(filter file,$(origin CHECK_DESIGN)),$(BUILD)/final.odb,$(CHECK_DESIGN))
+RUNNING_MIN_REPORT := $(BUILD)/reports/$(basename $(notdir $(RUNNING_MIN_DB))).running_min
+RUNNING_MIN_FAULT := $(CHECK_BUILD)/running_min_fault
+
+.PHONY: check-running-min check-running-min-fault
+check-running-min: flow/check_running_min.tcl
+	@mkdir -p $(CHECK_BUILD) $(BUILD)/reports
+	rm -f $(RUNNING_MIN_REPORT)
+	CHECK_DB=$(RUNNING_MIN_DB) CHECK_REPORT=$(RUNNING_MIN_REPORT) \
+	  $(OPENROAD) -log $(CHECK_BUILD)/check_running_min.log flow/check_running_min.tcl
+
+# The fault needs only a placed database. The check must fail on the faulted bit and still pass the other array, so
+# a check that stops for any other reason does not count.
+check-running-min-fault: flow/check_running_min.tcl tests/faults/running_min_stage.tcl
+	@mkdir -p $(CHECK_BUILD)
+	rm -f $(RUNNING_MIN_FAULT).odb $(RUNNING_MIN_FAULT).rpt
+	FAULT_IN=$(CHECK_DESIGN) FAULT_OUT=$(RUNNING_MIN_FAULT).odb \
+	  $(OPENROAD) -log $(RUNNING_MIN_FAULT)_plant.log tests/faults/running_min_stage.tcl
+	! CHECK_DB=$(RUNNING_MIN_FAULT).odb CHECK_REPORT=$(RUNNING_MIN_FAULT).rpt \
+	  $(OPENROAD) -log $(RUNNING_MIN_FAULT).log flow/check_running_min.tcl
+	grep -E 'FAIL u_matcher\.u_cm_array\.best_cost_q\[5\][^:]*: no combinational path from its own output' $(RUNNING_MIN_FAULT).rpt
+	grep -E '^u_matcher\.u_mc_array +[0-9]+ +[0-9]+ +pass' $(RUNNING_MIN_FAULT).rpt
+	@echo "check-running-min-fault: the check fails on the planted stage"
