@@ -168,51 +168,61 @@ Each was seen to fail once on a planted fault: a script under
 gate-level checks, an edit of a view for ``make views-check``, and
 ``python3 -m model.schedule --unsafe`` for ``make check-model``. All but the
 last stand under ``[[fault]]`` in the sign-off configuration, which plants
-them in a copy of the build on every whole sign-off run.
+them in a copy of the build on every whole sign-off run. The running-minimum
+fault (``tests/faults/running_min_stage.tcl``) is not in the sign-off
+configuration. ``make check-running-min-fault`` plants it in a copy of the
+placed database, and CI runs it after detailed placement. It passes only when
+the check fails on the faulted register and still passes the other array.
 
-========================  ==========================================  =========================================
-check                     what it holds                               seen to fail on
-========================  ==========================================  =========================================
-``make check-floorplan``  outline, starting utilization, SRAM row     one SRAM turned upright (orientation,
-                          and orientation, keep-outs, pin sides,      channel and halo misses reported)
-                          pin layers, scan chains traced from
-                          ``scan_in`` to ``scan_out``
-``make scan-sim``         every chain shifts a pattern with its       one flop's scan enable tied low
-                          length and inversion (Icarus, placed        (chain 9 reported)
-                          netlist)
-``make xprop``            no control output unknown in the 200        the ``bvalid`` flop fed its own output
-                          cycles after both resets (Icarus,           (three outputs reported)
-                          placed netlist)
-``make check-model``      model against the written formulas, cases   the schedule with consumption one cycle
-                          rebuild exactly, schedule checker           after the first word lands
-``make check-final``      SLVT at most 35% of logic cells             two of every five cells swapped to SLVT
-(part ``slvt``)                                                       (40.1% reported)
-``make check-final``      slice registers within 1 um of their site   one lane input register moved 2 um
+==========================  ==========================================  =========================================
+check                       what it holds                               seen to fail on
+==========================  ==========================================  =========================================
+``make check-floorplan``    outline, starting utilization, SRAM row     one SRAM turned upright (orientation,
+                            and orientation, keep-outs, pin sides,      channel and halo misses reported)
+                            pin layers, scan chains traced from
+                            ``scan_in`` to ``scan_out``
+``make scan-sim``           every chain shifts a pattern with its       one flop's scan enable tied low
+                            length and inversion (Icarus, placed        (chain 9 reported)
+                            netlist)
+``make xprop``              no control output unknown in the 200        the ``bvalid`` flop fed its own output
+                            cycles after both resets (Icarus,           (three outputs reported)
+                            placed netlist)
+``make check-model``        model against the written formulas, cases   the schedule with consumption one cycle
+                            rebuild exactly, schedule checker           after the first word lands
+``make check-final``        SLVT at most 35% of logic cells             two of every five cells swapped to SLVT
+(part ``slvt``)                                                         (40.1% reported)
+``make check-final``        slice registers within 1 um of their site   one lane input register moved 2 um
 (part ``slices``)
-``make check-final``      every lane input register is the fourth     one register added in front of a lane
-(part ``path``)           register stage after the SRAM read, so      input register (stage 5 reported)
-                          the bank address reaches it in five edges
-``make check-final``      skew within each clock at most 50 ps, the   one lane register clocked from the port
-(part ``skew``)           two clocks' mean insertion within 25 ps     (skew 331 ps at SS reported)
-``make check-final``      each SRAM clock 30 to 70 ps ahead of its    fails on the design itself: 18.1, 21.0
-(part ``sram``)           bank registers at FF                        and 21.1 ps on three SRAMs (run r05),
-                                                                      22.8 ps on mono bank 0 (run r07)
-slice reports             each lane register's site, place and        a site moved by 2 um (2.000 um over 1 um
-(``slice_report.tcl``)    displacement, and the largest against 1 um  reported), the planted ``slice_moved``
-                          after detailed placement and on the final   fault, a missing, an empty and an
-                          database                                    unreadable sites file, and a renamed
-                                                                      register (reported missing)
-``make check-floorplan``  pin sides on the final database             ``m_luma_tvalid`` moved to the west edge
-``make views-check``      hand-off views read back: LEF size and      the SS model copied over the FF model
-                          pins, Liberty pins and arcs against the     (FF view not faster than SS reported),
-                          netlist, FF faster than SS, slew and load   and an output load limit of 500 fF in
-                          limits within the model's tables, and a     the FF model (past the slew limit or
-                          wrapper timed with each model               the table reported)
-``make views-check``      a parent that places the LEF abstract and   the first west pin set back 0.216 um
-(``lef_route.tcl``)       routes to ten pins of each edge and         into the die, inside the obstruction
-                          ``core_clk`` (M2 to M7), with no router     (DRT-0073, no access point, reported)
-                          violation and no pin without access
-========================  ==========================================  =========================================
+``make check-final``        every lane input register is the fourth     one register added in front of a lane
+(part ``path``)             register stage after the SRAM read, so      input register (stage 5 reported)
+                            the bank address reaches it in five edges
+``make check-final``        skew within each clock at most 50 ps, the   one lane register clocked from the port
+(part ``skew``)             two clocks' mean insertion within 25 ps     (skew 331 ps at SS reported)
+``make check-final``        each SRAM clock 30 to 70 ps ahead of its    fails on the design itself: 18.1, 21.0
+(part ``sram``)             bank registers at FF                        and 21.1 ps on three SRAMs (run r05),
+                                                                        22.8 ps on mono bank 0 (run r07)
+slice reports               each lane register's site, place and        a site moved by 2 um (2.000 um over 1 um
+(``slice_report.tcl``)      displacement, and the largest against 1 um  reported), the planted ``slice_moved``
+                            after detailed placement and on the final   fault, a missing, an empty and an
+                            database                                    unreadable sites file, and a renamed
+                                                                        register (reported missing)
+``make check-floorplan``    pin sides on the final database             ``m_luma_tvalid`` moved to the west edge
+``make views-check``        hand-off views read back: LEF size and      the SS model copied over the FF model
+                            pins, Liberty pins and arcs against the     (FF view not faster than SS reported),
+                            netlist, FF faster than SS, slew and load   and an output load limit of 500 fF in
+                            limits within the model's tables, and a     the FF model (past the slew limit or
+                            wrapper timed with each model               the table reported)
+``make views-check``        a parent that places the LEF abstract and   the first west pin set back 0.216 um
+(``lef_route.tcl``)         routes to ten pins of each edge and         into the die, inside the obstruction
+                            ``core_clk`` (M2 to M7), with no router     (DRT-0073, no access point, reported)
+                            violation and no pin without access
+``make check-running-min``  each running-minimum bit (best cost, pass   one register put behind ``best_cost_q[5]``
+                            and lane) loaded through combinational      of the color-to-mono array (21 of its 21
+                            cells alone from its own output, every      registers reported, the other array
+                            best-cost bit and every compare key bit     passes), a renamed register (reported
+                            of its array, with no other register        missing), an empty and an unreadable
+                            stage in the loop                           database
+==========================  ==========================================  =========================================
 
 The reset check first failed on the design itself: TUSER, TLAST, BRESP and
 RRESP came from registers without reset, which were given one. On runs r06,
@@ -225,6 +235,9 @@ r17 every check of this table passes, the SRAM part at 33.1, 33.0 and
 33.3 ps for mono bank 3. ``make views-check`` passes on the views of runs
 r08, r10, r15, r16 and r17. The SRAM part has no planted
 fault of its own, because it failed on the design itself before.
+``make check-running-min`` came after run r17 and has run only on a placed
+database of r17's flow, where both arrays pass with a longest chain of 12
+cells. It has not yet run on a final database.
 
 Open points
 -----------

@@ -73,6 +73,7 @@ floorplan takes it as fixed.
 | static IR drop within 3% per rail | 2.48% on VDD, 2.36% on VSS (estimate, typical-only SRAM model) | r15 |
 | power | 93.2 mW on the workload at TT (estimate, typical-only SRAM model) | r15 |
 | bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r15 |
+| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 12 cells (`make check-running-min`); not yet run on a final database | placement of commit `5f949fa` |
 | slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r15 |
 | SRAM clocks about 50 ps ahead of their bank registers | 33.1 to 53.7 ps at FF, within the 30 to 70 ps band (`make check-final`) | r15 |
 | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r15; committed views from r17 |
@@ -120,6 +121,7 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
     make views-manifest  # every view with its size and SHA-256 in build/flow/views.manifest
     make views-check  # the views read back against the netlist, by corner, timed in a wrapper, and routed to from a parent
     make hold-classes # worst hold by path class at global route and on the final database
+    make check-running-min  # the running-minimum loops on the final database, or on CHECK_DESIGN
     make eco-wires ECO_DB=... ECO_EDIT=...  # a wire change on a routed database, only the changed nets routed again
 
 The test command that CI runs is `make ci`: the schedule model check
@@ -128,7 +130,9 @@ ECO's marker rule on hand-written cases, the sign-off command's lock, design, be
 and mutant checks, the flow through detailed placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
-and the floorplan and scan check (`flow/check_floorplan.tcl`).
+the floorplan and scan check (`flow/check_floorplan.tcl`), and the
+running-minimum check on the placed database and on a copy of it with a
+planted register stage (`make check-running-min-fault`).
 
 Build products go to `build/`. A stage is rebuilt when the content of one of
 its source files changes (stamps in `build/flow/hash`), not on file dates.
