@@ -114,6 +114,15 @@ output only when both cameras have received it complete. A band that only one
 camera completed is discarded, and the unpaired-band status bit is set. The
 output is therefore, in order, every band whose tag both cameras completed.
 
+A complete band is discarded as soon as the other camera has started a later
+frame or completed a later band. The status bit is recorded 3 ``core_clk``
+edges after the edge that accepts the other camera's TUSER of the later
+frame, or 4 edges after the edge that accepts the last pixel of the band or
+of the other camera's later band (5 when W mod 10 = 2), whichever is later.
+This holds when both inputs' beats go straight to the head of their inputs
+and the last words are written without waiting for their bank pair. A match
+or discard started in the same cycle delays the decision by one edge.
+
 The output carries W-128 pixels per line, columns 128 to W-1 in order, lines 0
 to 7 of each band, bands in order. TLAST is high on column W-1 of every line.
 TUSER is high on the first pixel of the first band of each frame that is
@@ -178,8 +187,11 @@ An input stalls (TREADY low) only:
   output has not passed the words to be written, for example when the output
   is held off;
 - when the other camera lags by more than the skew tolerance;
-- at a start of frame that would put it two frames ahead (the TUSER beat
-  itself is accepted and held, and TREADY is low from the next beat);
+- at a start of frame that would put it two frames ahead. The TUSER beat
+  itself is accepted and held, and TREADY is low from the next beat. TREADY
+  is high again in the third cycle after the edge that accepts the other
+  camera's TUSER, and later only while that TUSER waits behind a stalled beat
+  of its own input;
 - after a change to a narrower stripe width, until the last wide band has
   been output. The total stall on each input after a width change from W1 is
   at most 16 x W1 cycles.
