@@ -78,7 +78,11 @@ run                 drives                                                      
 ``arith``           W = 136 and 640 frames of edge, boundary and disparity scenes    every luma and occlusion flag
 ``axil``            register reads and writes only, and short streams that set the   see below
                     status bits
-``frames_ahead``    the ``arith`` case with color a frame and a half behind          mono waits at its third start of frame, output exact
+``frames_ahead``    the ``arith`` case with color a frame and a half behind, then    mono waits at its third start of frame; TREADY low from the
+                    the six directed segments of case ``frames_ahead`` after core    beat after a start of frame two frames ahead until the other
+                    resets: starts of frame in consecutive cycles, bands that can    camera's start of frame; UNPAIRED within 8 x W cycles of a
+                    never be paired with either camera ahead, 15 and 31 frames       band becoming unpairable; no stall of both inputs; output and
+                    without output                                                   STATUS exact
 ==================  ===============================================================  ==============================================================
 
 The ``axil`` run checks every register's reset value and read-back, byte
@@ -96,7 +100,7 @@ Results
 
 All twelve runs pass on the current RTL, with DISPARITY_RANGE = 96. Together
 they take about 5 s of processor time (``make bench`` at commit
-``6acce9e``). The bench runs in CI on every commit since.
+``6ce27e5``). The bench runs in CI on every commit since.
 
 ==================  ==============  =======  ============  =============
 run                 beats checked   cycles   mono stalls   color stalls
@@ -112,14 +116,17 @@ run                 beats checked   cycles   mono stalls   color stalls
 ``sof_midband``     704             17,336   742           249
 ``arith``           45,184          73,934   0             0
 ``axil``            0               2,436    0             0
-``frames_ahead``    45,184          75,566   1,593         0
+``frames_ahead``    46,784          125,406  5,833         3,852
 ==================  ==============  =======  ============  =============
 
 ``workload`` gives ``FIGURE pixels_per_cycle 1.0000``. The width change stall
 is 6,990 and 7,000 cycles against a bound of 10,240. In ``reset_core`` the
 core reset lasts 22 cycles, because segment 1's frame 0 registers are written
 while the core is in reset, and 1,024 beats of segment 0 came out before it.
-In ``frames_ahead`` mono stalls 1,593 cycles, where at least 544 are needed.
+In the ``arith`` part of ``frames_ahead`` mono stalls 1,593 cycles, where at
+least 544 are needed. Its six held starts of frame each see TREADY high again
+3 cycles after the other camera's start of frame, and UNPAIRED is read set 2
+to 9 cycles after a band becomes unpairable (STATUS is read every 6 cycles).
 Backpressure runs with seeds 1 to 6 all stall both inputs and pass (commit
 ``ab2c0e7``).
 
