@@ -142,9 +142,9 @@ From the repository root::
 
 ``+seed=N`` seeds the random pacing, ``+case_dir=DIR`` reads another case
 folder and ``+skew_small=N`` changes the short skew. A negative N puts color
-ahead by -N cycles in place of mono. ``-GDISPARITY_RANGE=128`` on the
-verilator line builds the design at a range of 128, while the case files keep
-their expectation at 96.
+ahead by -N cycles in place of mono. The bench sets no parameter of the
+design, so a build at a range of 128 takes a copy of ``rtl/ieper_dpe.sv``
+with its default changed, while the case files keep their expectation at 96.
 
 The first stall of the Ieper-DPE specification, section Stalls, is found with
 the ``skew`` run on either side of the lead that first stalls::
@@ -155,8 +155,10 @@ the ``skew`` run on either side of the lead that first stalls::
 
 The first run of each skew prints the stalls of the leading input, 0, 1, 0
 and 1 cycles at a range of 96. At 128 the bench is built into
-``build/tb128/obj`` with ``-GDISPARITY_RANGE=128`` and run with the skews 36,
-37, -37 and -38. A skew that stalls makes the run fail, as it should.
+``build/tb128/obj`` from a copy of the top made by
+``sed 's/DISPARITY_RANGE = 96/DISPARITY_RANGE = 128/' rtl/ieper_dpe.sv``, in
+place of the top in the file list, and run with the skews 36, 37, -37 and
+-38. A skew that stalls makes the run fail, as it should.
 
 Function checks of the sign-off command
 ---------------------------------------

@@ -1,9 +1,7 @@
 `timescale 1ns/1ps
 
 // Self-checking top-level testbench of ieper_dpe, driven by the model's case files.
-module ieper_dpe_tb #(
-  parameter int DISPARITY_RANGE = 96  // the case files expect 96
-);
+module ieper_dpe_tb;
 
   localparam int MAX_BEATS = 1 << 20;
   localparam int MAX_FRAMES = 1024;
@@ -82,7 +80,7 @@ module ieper_dpe_tb #(
   logic [15:0] scan_in = 16'd0;
   wire [15:0] scan_out;
 
-  ieper_dpe #(.DISPARITY_RANGE(DISPARITY_RANGE)) dut (
+  ieper_dpe dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .reg_clk(reg_clk),
