@@ -178,7 +178,7 @@ inputs never stall. This skew tolerance has a small margin. In a frame of
 four bands at W = 320, started from idle, the first stall cycle comes with
 mono 40 cycles ahead or color 41 cycles ahead at DISPARITY_RANGE 96, and
 with mono 37 or color 38 cycles ahead at 128. These were measured with the
-testbench's ``skew`` run and ``+skew_small`` at commit ``2bc4920``, as the
+testbench's ``skew`` run and ``+skew_small`` at commit ``cda07da``, as the
 Verification document describes in its section Running.
 
 An input stalls (TREADY low) only:
