@@ -469,12 +469,8 @@ die (2.16 um pin margin each side)     259.6 x 175.0 um
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``e138b9c``, the last change under ``rtl/``. The
-first routed layout (run r05) and its ECO (run r06) call for no RTL change:
-the broadcast path that missed by 43.6 ps with global-route parasitics
-(run r04) met timing once extracted, and the remaining misses were repaired
-on the routed database. Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit ``5467c04``, the last change under ``rtl/``.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 The outline above is the frozen one, and can join the limits as a goal.
 Measured areas at freeze:
