@@ -143,8 +143,8 @@ signoff-early: $(BUILD)/7_dpl.odb
 signoff: $(BUILD)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ieper_dpe $(SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) -k check-floorplan scan-sim xprop check-final views-check CHECK_DESIGN=$(BUILD)/final.odb \
-	  CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
+	$(MAKE) -k check-floorplan scan-sim xprop check-final views-check report-clock-phase \
+	  CHECK_DESIGN=$(BUILD)/final.odb CHECK_PLACED_DB=$(BUILD)/final.odb || verdict=1; \
 	exit $$verdict
 
 # CI
@@ -155,7 +155,7 @@ ci:
 
 ci-function:
 	$(MAKE) check-model
-	$(MAKE) check-compare-routes check-eco-markers
+	$(MAKE) check-compare-routes check-eco-markers check-clock-phase
 	$(MAKE) signoff-function
 
 ci-flow:

@@ -25,3 +25,38 @@ export SRAM_ADVANCE_TOLERANCE := 20
 check-final: flow/check_final.tcl flow/slices.tcl
 	CHECK_DB=$(CHECK_FINAL_DB) CHECK_SPEF=$(CHECK_FINAL_DB:.odb=.spef) CHECK_SITES=$(BUILD)/4_slices.sites \
 	  $(OPENROAD) -log $(CHECK_BUILD)/check_final.log flow/check_final.tcl
+
+# CLOCK PHASE
+# Worst setup and hold between core_clk and reg_clk at SS and FF, one corner a session, and from them the phase error
+# that reg_clk may have at its pin. CLOCK_PHASE_SPEF=placement times a placed database on placement estimates with
+# ideal clocks.
+CLOCK_PHASE_DB ?= $(CHECK_FINAL_DB)
+CLOCK_PHASE_SPEF ?= $(CLOCK_PHASE_DB:.odb=.spef)
+CLOCK_PHASE_REPORT = $(BUILD)/reports/$(basename $(notdir $(CLOCK_PHASE_DB))).clock_phase
+
+.PHONY: report-clock-phase
+report-clock-phase: flow/report_clock_phase.tcl flow/clock_phase.py | $(BUILD)/logs
+	rm -f $(CLOCK_PHASE_REPORT) $(CLOCK_PHASE_REPORT).SS $(CLOCK_PHASE_REPORT).FF
+	for corner in SS FF; do \
+	  PHASE_CORNER=$$corner PHASE_DB=$(CLOCK_PHASE_DB) PHASE_SPEF=$(CLOCK_PHASE_SPEF) \
+	    PHASE_REPORT=$(CLOCK_PHASE_REPORT).$$corner \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_phase_$$corner.log flow/report_clock_phase.tcl || exit 1; \
+	done
+	python3 flow/clock_phase.py $(CLOCK_PHASE_REPORT).SS $(CLOCK_PHASE_REPORT).FF --report $(CLOCK_PHASE_REPORT)
+
+# The phase report passes on a hand-written pair of corner reports and fails on a missing section, a line it can't
+# parse and a crossing without paths. refuse_phase SS,FF,MESSAGE wants exit status 1 and MESSAGE.
+CLOCK_PHASE_CASES := tests/cases/clock_phase
+refuse_phase = python3 flow/clock_phase.py $(CLOCK_PHASE_CASES)/$(1) $(CLOCK_PHASE_CASES)/$(2) \
+  --report $(CHECK_BUILD)/clock_phase/bad.clock_phase > $(CHECK_BUILD)/clock_phase/bad.txt; \
+  test $$? = 1 && grep -q "clock_phase: FAIL .*$(3)" $(CHECK_BUILD)/clock_phase/bad.txt
+
+.PHONY: check-clock-phase
+check-clock-phase:
+	mkdir -p $(CHECK_BUILD)/clock_phase
+	python3 flow/clock_phase.py $(CLOCK_PHASE_CASES)/good.SS $(CLOCK_PHASE_CASES)/good.FF \
+	  --report $(CHECK_BUILD)/clock_phase/good.clock_phase > /dev/null
+	diff $(CLOCK_PHASE_CASES)/good.clock_phase $(CHECK_BUILD)/clock_phase/good.clock_phase
+	$(call refuse_phase,good.SS,missing_hold.FF,no core_clk to reg_clk hold)
+	$(call refuse_phase,unparsed.SS,good.FF,unparsed.SS:4: can't parse)
+	$(call refuse_phase,good.SS,no_path.FF,no path from core_clk to reg_clk)

@@ -120,11 +120,12 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
     make views-manifest  # every view with its size and SHA-256 in build/flow/views.manifest
     make views-check  # the views read back against the netlist, by corner, timed in a wrapper, and routed to from a parent
     make hold-classes # worst hold by path class at global route and on the final database
+    make report-clock-phase  # worst paths between core_clk and reg_clk at SS and FF, and the phase error reg_clk may have at its pin
     make eco-wires ECO_DB=... ECO_EDIT=...  # a wire change on a routed database, only the changed nets routed again
 
 The test command that CI runs is `make ci`: the schedule model check
-(`make check-model`), the tests of the route comparison and of the wire
-ECO's marker rule on hand-written cases, the sign-off command's lock, design, bench, coverage
+(`make check-model`), the tests of the route comparison, of the wire
+ECO's marker rule and of the clock phase report on hand-written cases, the sign-off command's lock, design, bench, coverage
 and mutant checks, the flow through detailed placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
