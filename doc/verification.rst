@@ -212,6 +212,14 @@ slice reports             each lane register's site, place and        a site mov
 (``lef_route.tcl``)       routes to ten pins of each edge and         into the die, inside the obstruction
                           ``core_clk`` (M2 to M7), with no router     (DRT-0073, no access point, reported)
                           violation and no pin without access
+``report-clock-phase``    worst setup and hold between ``core_clk``   the placed database without its SPEF (no
+(make target)             and ``reg_clk`` at SS and FF, and the       parasitics reported), an SDC without
+                          phase error that ``reg_clk`` may have at    ``reg_clk`` (STA-0138 reported)
+                          its pin
+``check-clock-phase``     the phase report's reading of corner        a missing hold section, a slack given as
+(make target)             reports and its arithmetic, on              ``INF``, a crossing without endpoints;
+                          hand-written reports                        also a reader that skips the section
+                                                                      check, and one that takes ``INF``
 ========================  ==========================================  =========================================
 
 The reset check first failed on the design itself: TUSER, TLAST, BRESP and
@@ -268,3 +276,13 @@ Open points
   sources. Dropping the unescaping of bus names did not fail it, because
   the list parsing already removes the backslashes, so that step is
   redundant rather than untested.
+- ``make report-clock-phase`` has run only on the placed database, with
+  ideal clocks and placement estimates, and not yet on a routed database
+  with its SPEF. With an SDC that adds inter-clock uncertainties of 40 ps
+  setup and 20 ps hold from ``reg_clk`` to ``core_clk`` and 5 ps hold back,
+  the slacks fell by 15 and 12 ps and rose by 3 ps, and the limits took
+  back only the 15 and 12 ps above the clocks' own 25 and 8 ps. A SPEF
+  written for another database is read with warnings only, and the report
+  does not check that every net is annotated. Paths start at register and
+  SRAM clock pins, so a path from an input port on one clock to a register
+  on the other is not counted (the functional SDC has none).
