@@ -132,7 +132,9 @@ Faults and fixes
      - Every band carries a tag (frame, band number). Only bands with equal
        tags are matched; a band whose partner was dropped is discarded with
        the UNPAIRED status bit.
-     - bench run ``sof_midband`` (cameras cut at different points)
+     - bench run ``sof_midband`` (cameras cut at different points), and the
+       directed segments of run ``frames_ahead`` (bands that can never be
+       paired, with either camera ahead)
    * - R13
      - ``core_rst_n`` low for one cycle: with the pin registered, the ready
        flop still holds 1 in the cycle after the pin rises, and a beat is
