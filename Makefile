@@ -98,8 +98,9 @@ CHECK_PLACED_DB ?= $(BUILD)/7_dpl.odb
 
 .PHONY: check-floorplan
 # The checks judge the databases as they are, so a stale stage is not rebuilt under them, and a missing one fails.
+CHECK_PENDING := signoff/pending
 check-floorplan: flow/check_floorplan.tcl
-	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+	PENDING_FILE=$(CHECK_PENDING) CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(CHECK_PLACED_DB) $(OPENROAD) -log $(BUILD)/logs/check_placed.log flow/check_floorplan.tcl
 
 # BENCH

@@ -469,8 +469,14 @@ die (2.16 um pin margin each side)     259.6 x 175.0 um
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``5467c04``, the last change under ``rtl/``.
-Later RTL changes need a reason from a report, a review or a failing test.
+The outline was fixed at RTL freeze (commit ``e138b9c``) from the measured
+area, at 56.4% starting utilization. The RTL has changed since, last at
+commit ``5467c04`` to mend faults that failing tests showed, and fills 54.7%
+of the outline at the floorplan of run r18. Synthesis maps it about 3%
+smaller although it adds logic: in trial syntheses, single changes to the
+matcher's word limit moved the mapped cell area by 3 to 6%. The 56% target
+is open, since a new outline means a new floorplan. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 The outline above is the frozen one, and can join the limits as a goal.
 Measured areas at freeze:

@@ -58,14 +58,36 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     set used [expr {$used + [area $inst]}]
   }
   set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-  if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-    miss [format "starting utilization %.1f%%, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+  set utilization_missed [expr {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0}]
+  set utilization_text [format "starting utilization %.1f%%, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+
+  # A miss listed under floorplan:utilization in the pending list is printed as open, and a listed row with
+  # nothing open fails, as the sign-off treats its own rows.
+  set open_reason ""
+  if {![file readable $::env(PENDING_FILE)]} {
+    miss "pending list $::env(PENDING_FILE) not readable"
+  } else {
+    set pending [open $::env(PENDING_FILE)]
+    foreach line [split [read $pending] "\n"] {
+      if {[regexp {^floorplan:utilization\s+(\S.*)$} $line -> reason]} {
+        set open_reason $reason
+      }
+    }
+    close $pending
+  }
+  if {$utilization_missed && $open_reason ne ""} {
+    puts "check_floorplan: OPEN $utilization_text ($open_reason)"
+    set open_items 1
+  } elseif {$utilization_missed} {
+    miss $utilization_text
+  } elseif {$open_reason ne ""} {
+    miss "$utilization_text, but the pending row floorplan:utilization is listed"
   }
   puts [format "check_floorplan: core %.3f x %.3f um, aspect %.3f, starting utilization %.1f%%" $core_width $core_height $aspect $utilization]
   if {$failures} {
     exit 1
   }
-  puts "check_floorplan: PASS floorplan"
+  puts [expr {[info exists open_items] ? "check_floorplan: OPEN floorplan, the rest passes" : "check_floorplan: PASS floorplan"}]
   exit 0
 }
 

@@ -50,7 +50,7 @@ ps with the tree builder's own tree (run r10, the earlier signed-off run).
 Runs r12 to r14 of this flow failed; each record gives its cause and the
 fix that followed.
 
-The RTL is frozen at commit `5467c04`. The outline and measured areas are
+The outline was fixed at RTL freeze (commit `e138b9c`); the RTL was last changed at commit `5467c04`. The outline and measured areas are
 in the specification, section RTL freeze. The outline is also a goal of the
 limits (die area at most 45,426 um2; r15's die is 45,425.2 um2), and the
 floorplan takes it as fixed.
