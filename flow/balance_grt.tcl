@@ -149,11 +149,39 @@ proc apply_routed_changes {changes} {
   estimate_parasitics -global_routing
 }
 
+# The tree builder can hang a register on a net that also drives tree cells, and no branch of its own can then move
+# it (run r18: two registers 44 ps early). Such a register gets a delay buffer in front of its clock pin, which gives it
+# a net of its own for the rounds below.
+proc inner_registers {} {
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies fakeram_256x128] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set register [$iterm getInst]
+    if {[[$register getMaster] isBlock]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $register} continue
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          lappend registers $register
+        }
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap register $registers {$register getName}]] {$block findInst $name}]
+}
+
 proc balance_routed_clock {stage} {
   set block [ord::get_db_block]
   set ::routed_pads 0
   set ::routed_changes [dict create pad 0 remove 0 resize 0]
   set width $::env(CLOCK_ROUTED_SKEW)
+
+  set inner [inner_registers]
+  puts "$stage routed clock balance: [llength $inner] registers on nets of the tree get a net of their own"
+  if {[llength $inner]} {
+    apply_routed_changes [lmap register $inner {list pad $register $::env(CTS_DELAY_BUFFER) 0}]
+  }
   for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set groups [dict create]
     dict for {pin corners} [dict get [::clock_arrival::latencies fakeram_256x128] core_clk] {
