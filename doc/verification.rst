@@ -203,9 +203,11 @@ the check fails on the faulted register and still passes the other array.
 check                       what it holds                               seen to fail on
 =========================== ==========================================  =========================================
 ``make check-floorplan``    outline, starting utilization, SRAM row     one SRAM turned upright (orientation,
-                            and orientation, keep-outs, pin sides,      channel and halo misses reported)
-                            pin layers, scan chains traced from
-                            ``scan_in`` to ``scan_out``
+                            and orientation, keep-outs, pin sides,      channel and halo misses reported); the
+                            pin layers, scan chains traced from         utilization miss without its pending
+                            ``scan_in`` to ``scan_out``; a utilization  row, with the row and the band met, and
+                            miss listed in ``signoff/pending`` is       with an unreadable pending list
+                            printed as open
 ``make scan-sim``           every chain shifts a pattern with its       one flop's scan enable tied low
                             length and inversion (Icarus, placed        (chain 9 reported)
                             netlist)
