@@ -158,7 +158,10 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 - The incremental wire ECO (`make eco-wires`) is shown on run r13's route
   (run r13c) and on run r15's signed-off database (run r15c: three planted
   hold buffers, 6 nets routed again, no marker on them, every other net's
-  wires kept, 29 minutes at 4 threads). No sign-off was run on its result. The router is shown only the nets within 30 um of the change
+  wires kept, 29 minutes at 4 threads). No sign-off was run on its result.
+  Its edit file `tests/cases/eco/hold_buffers.tcl` names cells of r15's
+  netlist and runs at commit `e0afed7` on r15's final database; the current
+  layout does not need it, and it stays outside the build and CI. The router is shown only the nets within 30 um of the change
   and stops before the iteration that would rip up kept nets, because a
   route read back from disk carries markers of the router's own checker
   (1,196 on r13's route) that the sign-off DRC does not find. Their cause
@@ -185,3 +188,8 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   stale run name in its first line passes it.
 - The slow and fast SPEF views are the same file: one set of extraction
   rules serves both corners.
+- Band tags carry the frame number in 4 bits. A band whose last word waits
+  for its bank pair, with the output held off, while both cameras pass 16
+  or more frames without completing a band, could be paired with the other
+  camera's band of a frame 16 later. This was found by reading the RTL and
+  is not tested.
