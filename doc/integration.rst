@@ -101,12 +101,13 @@ Clocks
 Both clocks enter at the middle of the north edge. ``reg_clk`` is divided
 from ``core_clk`` outside the block and must arrive at the block's pin in
 phase with ``core_clk`` (rising edges aligned, every second ``core_clk``
-edge), within the limits given below, because every path between the two
-clocks is timed as a synchronous path. Inside, each clock has its own tree, and both are built to one mean
-insertion delay. The timing models include the insertion in their port
-arcs, so the parent times the block with propagated clocks and needs no
-latency of its own for it. On the signed-off layout (run r15) the mean
-insertion is:
+edge), within the phase error given below, because every path between the
+two clocks is timed as a synchronous path. Inside, each clock has its own
+tree, and both are built to one mean insertion delay. The timing models
+include the insertion in their port arcs, so the parent times the block
+with propagated clocks and needs no latency of its own for it. On the
+last signed-off layout (run r15, of the RTL before the mends of the
+specification's faults) the mean insertion is:
 
 ==============  ==============  ==============  ==============
 clock           SS              TT              FF
@@ -119,40 +120,33 @@ So ``reg_clk`` reaches its registers 11.6 ps after ``core_clk`` at SS and
 5.0 ps before it at FF, with both pins driven in phase. ``core_clk`` has
 37.4 ps of register skew at SS and 29.7 ps at FF, ``reg_clk`` 2.3 ps.
 
+Phase error at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The paths between the clocks are the per-frame capture of the register
 values into ``core_clk`` registers, the phase detector of the status
-hand-over, and the status hand-over and status read back to ``reg_clk``. A
-phase error at the pins moves all of them. When ``reg_clk`` arrives late
-by t, the setup slack from ``reg_clk`` to ``core_clk`` and the hold slack
-from ``core_clk`` to ``reg_clk`` both lose t. When it arrives early, the
-hold slack from ``reg_clk`` to ``core_clk`` and the setup slack from
-``core_clk`` to ``reg_clk`` lose it instead. The phase error that the pins
-may have is therefore:
+hand-over, and the status hand-over and status read back to ``reg_clk``.
+When ``reg_clk`` arrives late by t, the setup slack from ``reg_clk`` to
+``core_clk`` and the hold slack from ``core_clk`` to ``reg_clk`` both lose
+t. When it arrives early, the hold slack from ``reg_clk`` to ``core_clk``
+and the setup slack from ``core_clk`` to ``reg_clk`` lose it instead.
 
-===========  ================================================================================
-``reg_clk``  limited by the worst slack at SS and FF of
-===========  ================================================================================
-late         setup from ``reg_clk`` to ``core_clk`` and hold from ``core_clk`` to ``reg_clk``
-early        hold from ``reg_clk`` to ``core_clk`` and setup from ``core_clk`` to ``reg_clk``
-===========  ================================================================================
-
-An inter-clock uncertainty between the two clocks in the SDC is already in
-the slack. The part of it that exceeds the clocks' own uncertainty is kept
-for this error, so it is added back to the limit.
+Hold repair meets its 10 ps margin on these short paths and no more, which
+would leave the parent almost no phase error. The block's SDC therefore
+carries 40 ps of phase error between the clocks as inter-clock uncertainty
+(48 ps hold and 65 ps setup, the clocks' own 8 and 25 ps plus 40 ps), and
+the mended RTL's layout is built and is to be signed off with it, so
+``reg_clk`` may then arrive up to 40 ps early or late at its pin against
+``core_clk``. Run r15's layout and the committed views were made before
+this constraint and give no such figure.
 
 ``make report-clock-phase`` times these paths on the final database with
 its SPEF, at SS and FF in separate OpenROAD sessions with propagated
-clocks, and writes the worst paths, their endpoint counts and both limits
-to ``build/flow/reports/final.clock_phase``. It runs in ``make signoff``.
-
-On the placed database (stage ``7_dpl``), with ideal clocks and placement
-estimates, both limits come from hold paths at FF. ``reg_clk`` may then arrive 40.0 ps
-late, limited by the status hand-over into ``status_q``, and 31.1 ps
-early, limited by the phase register's copy on ``core_clk``. These figures
-are not the pins' tolerance. The clock trees add the difference between
-their insertion delays and the skew of each tree, and hold repair after the
-clock tree sets the final hold slack, so the figure that the parent must
-meet is the one of ``make report-clock-phase`` on the final database.
+clocks, and writes the worst paths, their endpoint counts and the phase
+error that each direction allows to ``build/flow/reports/final.clock_phase``.
+The inter-clock uncertainty above the clocks' own is added back to the
+slack. It runs in ``make signoff``, and has not yet run on a final
+database.
 
 Port budgets
 ------------

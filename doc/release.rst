@@ -21,6 +21,12 @@ r15's views. Its views are now in ``views/``, and the rebuilt comparison
 passes on its build (run record r17). The release run is to be made from
 a commit with these views.
 
+The RTL has since been mended for five faults found by simulation against
+the specification, and the constraints carry 40 ps of pin phase error
+between the clocks. Run r18 lays out the mended RTL and had not reached its
+sign-off when it stopped (run record r18). Release 1.0 is to be made from
+the mended RTL, so r17's views below are not the release's.
+
 Views of run r17
 ----------------
 

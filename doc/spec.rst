@@ -276,7 +276,8 @@ Clocking and test
 ``core_clk`` runs every unit except the register file, which runs on
 ``reg_clk``. The two clocks are phase aligned, so every path between them is
 timed as a synchronous path, with the difference of their insertion delays as
-skew. Both enter at the middle of the north edge and both trees are built to
+skew and 40 ps of phase error at the pins as inter-clock uncertainty. Both
+enter at the middle of the north edge and both trees are built to
 one latency target.
 
 The trees are held to these targets on the routed layout

@@ -171,7 +171,8 @@ the threshold, saturating gradients at every word position, valid blocks at
 every mono word offset, three configurations under backpressure) and with
 noise on the stream sideband while TVALID is low. The score is then 28 of 30
 over all modules and 19 of 20 in control logic (whole sign-off of run r08,
-and the same on runs r15, r16 and r17),
+the same on runs r15, r16 and r17, and on the mended RTL with the directed
+``frames_ahead`` segments, ``make signoff-function`` at commit ``cda07da``),
 and 27 of 30 with two other draws (seeds 3 and 7, commit ``6acce9e``).
 
 The remaining survivors of the default draw cannot be caught in a zero-delay
@@ -274,9 +275,10 @@ r17 every check of this table passes, the SRAM part at 33.1, 33.0 and
 33.3 ps for mono bank 3. ``make views-check`` passes on the views of runs
 r08, r10, r15, r16 and r17. The SRAM part has no planted
 fault of its own, because it failed on the design itself before.
-``make check-running-min`` came after run r17 and has run only on a placed
-database of r17's flow, where both arrays pass with a longest chain of 12
-cells. It has not yet run on a final database.
+``make check-running-min`` came after run r17. On the mended RTL it passes
+for both arrays on the placed database of CI and on run r18's global-route
+database, with a longest chain of 13 cells. It has not yet run on a final
+database.
 
 Open points
 -----------

@@ -12,37 +12,35 @@ eight 256x128 SRAMs and a disparity range of 96.
 Layout of run r15 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
-**Status: signed off on run r15; release 1.0 not made.** `make signoff
-SIGNOFF_ARGS=--record` ran from a clean checkout of commit `117ef3e` with
-an empty build folder, in one go through every stage to GDS, the views,
-the whole sign-off command (`SIGNOFF PASS`, 29 passed, with the outline
-goal) and the project's own checks, which all pass, and recorded
-`runs/signoff.csv`. The design is one level, so its own timing is its flat
-timing. The sign-off with `--release` passed on r15's build with nothing
-open.
+**Status: the mended RTL is not signed off; the last signed-off layout is
+run r15's, of the RTL before the mends; release 1.0 not made.** The RTL
+now carries the mends of five faults found by simulation against the
+specification (the start-of-frame hold, bands that can never be paired,
+the output TUSER after 16 frames without output, and the matcher's word
+limit after power-up), and the constraints carry 40 ps of pin phase error
+between the two clocks as inter-clock uncertainty. Run r18, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder,
+lays them out. Its global route was run again after a fix to the routed
+clock balance, which changes no other stage input, and met 34.5 ps of
+`core_clk` skew at SS with no overflow. When the session stopped, its detailed route was in its eighth iteration with 7 violations left, against 24,689, 3,894, 2,679, 281, 99, 42 and 25 after the first seven. The sign-off of the
+mended RTL's layout, its views and the figures below for it are still to
+come (run record r18).
 
-The release run r16, from commit `7c06cbc` with r15's stage inputs,
-failed the sign-off on one check: its Liberty views differ from the
-committed ones by up to 5.3 ps, because its route differed from r15's.
-Every other sign-off check and every own check passed on it. The port
-hold buffers had been added in an order that followed memory addresses
-(design review R27). Main now adds them in the order of their pin names,
-which changes their names but not their cells or places, and runs
-OpenROAD with address randomization off. Apart from that, main's flow is
-r15's.
+Run r15 (commit `117ef3e`) passed `SIGNOFF PASS` with 29 checks and every
+own check, from a clean checkout in one go, and recorded
+`runs/signoff.csv`. The design is one level, so its own timing is its
+flat timing. Runs r16 and r17 showed the flow repeating byte for byte
+through the route at a fixed thread count once the port hold buffers were
+added in pin-name order (design review R27; run records r16 and r17).
+The committed views in `views/` are r17's, of the RTL before the mends.
 
-Run r17, a full `make signoff` of this flow from a clean checkout of
-commit `c890398`, repeated the earlier runs of the fixed flow byte for
-byte through global route and passed every check but the rebuilt
-comparison, which it made against r15's views. A second detailed route
-from its global-route database, at the same 12 threads, wrote its routed
-database byte for byte. Its views are now in
-`views/`, and `signoff run --only rebuilt` passes on its build. The
-release run is to be made from a commit with these views (run record
-r17).
+The mended RTL maps about 3% smaller, so the outline fixed at RTL freeze
+starts at 54.7% utilization, outside the 56% +/- 1 band. The outline is
+kept, and the miss is open (pending row `floorplan:utilization`).
 
 The flow has a clock tree designed from the floorplan, balanced again on
-global-route wires, synthesis without ABC's fanout buffers, hold margins by
+global-route wires (a register that the tree builder hangs on a net of the
+tree first gets a delay buffer of its own), synthesis without ABC's fanout buffers, hold margins by
 path class (10 ps on register paths, 25 ps on input port paths), a fanout
 limit and slew margin in placement repair, spaced rail vias, and jemalloc
 for the router. It reaches 37.4 ps of `core_clk` skew at SS, against 77.2
@@ -57,23 +55,27 @@ floorplan takes it as fixed.
 
 ## Targets and measured results
 
+Layout figures are those of run r15, the last signed-off layout, of the RTL
+before the mends, until the mended RTL's layout is signed off.
+
 | target | measured | run |
 |---|---|---|
 | core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +8.8 ps | r15 |
+| register clock phase-aligned with the core clock at the pins | 40 ps of phase error carried as inter-clock uncertainty in the SDC, so the layout tolerates it once signed off; `make report-clock-phase` not yet run on a final database | r18 not signed off |
 | register clock 600 MHz, synchronous to the core clock | timed as a related clock; mean insertion 404.1 ps against core_clk's 392.4 ps at SS, 235.9 against 240.9 ps at FF | r15 |
 | register skew within a clock, project's limit 50 ps (aim 40 ps) | core_clk 37.4 ps at SS, 29.7 ps at FF; reg_clk 2.3 ps (`make check-final`) | r15 |
 | hold at FF, 8 ps uncertainty | sign-off hold WNS +4.1 ps at FF, +24.6 ps at SS, after the threshold-voltage ECO (4 cells) | r15 |
 | pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup and hold met at sign-off | r15 |
 | scan shift at 100 MHz | shift mode setup and hold met at sign-off | r15 |
 | full scan, synchronous reset, clock gating | 16 chains, 241 clock gates (r01); scan shift simulation (`make scan-sim`) and four-state reset check (`make xprop`) pass on the final database | r15 |
-| 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, 56.4% at the floorplan (`make check-floorplan`) | r07 |
+| 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, fixed at RTL freeze at 56.4% (r07); the mended RTL starts at 54.7%, outside the 56% +/- 1 band, an open item (`make check-floorplan`, pending row `floorplan:utilization`) | r07, r18 |
 | pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r15 |
 | signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, clocks on M4 to M7, supply pins on M9; 0 router violations; DRC, LVS and routing checks pass | r15 |
 | SLVT at most 35% of cells | 76 cells (0.1%); 4 cells on RVT from the hold ECO | r15 |
 | static IR drop within 3% per rail | 2.48% on VDD, 2.36% on VSS (estimate, typical-only SRAM model) | r15 |
 | power | 93.2 mW on the workload at TT (estimate, typical-only SRAM model) | r15 |
 | bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r15 |
-| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 12 cells (`make check-running-min`); not yet run on a final database | placement of commit `5f949fa` |
+| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 13 cells (`make check-running-min`); not yet run on a final database | r18 at global route |
 | slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r15 |
 | SRAM clocks about 50 ps ahead of their bank registers | 33.1 to 53.7 ps at FF, within the 30 to 70 ps band (`make check-final`) | r15 |
 | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r15; committed views from r17 |
@@ -141,11 +143,17 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- Release 1.0 is not made: the release run r16 failed the rebuilt
-  comparison of the Liberty views (run record r16), and no release run
-  has been made from a commit with r17's views. The release notes
+- The mended RTL's layout is not signed off. Run r18 stopped with the
+  session before its sign-off (run record r18). Until it is signed off,
+  the signed-off layout and the committed views (r15's and r17's) are of
+  the RTL before the mends.
+- Release 1.0 is not made. It needs the mended RTL signed off, its views
+  committed, and a release run that rebuilds them. The release notes
   (Ieper-DPE release notes) give the tools and the known limitations that
   the release will carry.
+- The outline fixed at RTL freeze starts at 54.7% utilization with the
+  mended RTL, outside the 56% +/- 1 band (pending row
+  `floorplan:utilization`). A new outline means a new floorplan.
 - Repeatability of the fixed flow: run r17 repeated two earlier runs of
   the tree stage and global route byte for byte, as did a run of those
   stages with address randomization on, and a second detailed route from
