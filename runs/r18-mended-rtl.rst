@@ -92,13 +92,16 @@ Detailed route
 The route ran at 12 threads from the second global-route database. Its
 violations after each iteration::
 
-   24689, 3894, 2679, 281, 99, 42, 25
+   24689, 3894, 2679, 281, 99, 42, 25, 7, 5, 5
 
-The eighth iteration had 7 violations left at 70% when the session
-stopped. Run r17's route went 23565, 3144, 2411, 115, 50, 6, 1, 1 and 0,
-so this route converged more slowly from the fourth iteration on (281, 99,
-42 and 25 against 115, 50, 6 and 1), and it had run longer than r17's
-whole route of 8,051 s. Its markers were not read.
+   Viol/Layer          M3     M4
+   Metal Spacing        2      3
+
+The eleventh iteration was running with the same 5 violations when the
+session stopped, after about 3 h 25 min of routing. Run r17's route went
+23565, 3144, 2411, 115, 50, 6, 1, 1 and 0 in 8,051 s, so this route
+converged more slowly from the fourth iteration on and then stalled at 5
+spacing violations. Where they lie was not read.
 
 Not done
 --------

@@ -22,7 +22,7 @@ between the two clocks as inter-clock uncertainty. Run r18, `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder,
 lays them out. Its global route was run again after a fix to the routed
 clock balance, which changes no other stage input, and met 34.5 ps of
-`core_clk` skew at SS with no overflow. When the session stopped, its detailed route was in its eighth iteration with 7 violations left, against 24,689, 3,894, 2,679, 281, 99, 42 and 25 after the first seven. The sign-off of the
+`core_clk` skew at SS with no overflow. When the session stopped, its detailed route was in its eleventh iteration, with 5 metal spacing violations on M3 and M4 left since the ninth. The sign-off of the
 mended RTL's layout, its views and the figures below for it are still to
 come (run record r18).
 
