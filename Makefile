@@ -87,7 +87,7 @@ clean-flow:
 
 # BACK END AND GATE-LEVEL CHECKS
 # The run named in the first line of each view. Set it to the run whose databases the views are built from.
-VIEWS_RUN := r18
+VIEWS_RUN := r19
 include flow/back_end.mk
 views: $(BUILD)/reports/final.slices
 CHECK_DESIGN ?= $(BUILD)/7_dpl.odb
@@ -188,7 +188,7 @@ ci:
 ci-function:
 	$(MAKE) check-model
 	$(MAKE) check-matcher
-	$(MAKE) check-compare-routes check-eco-markers check-clock-phase
+	$(MAKE) check-compare-routes check-eco-markers check-route-markers check-clock-phase
 	$(MAKE) signoff-function
 
 ci-flow:

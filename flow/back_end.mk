@@ -25,10 +25,31 @@ $(BUILD)/9_grt.odb: $(BUILD)/8_cts.odb $(call stamp,flow/global_route.tcl flow/b
 # 22.7 GB with jemalloc and spaced rail vias in run r12). The result repeats at a fixed ROUTE_THREADS.
 # The stage scripts set their thread count from THREADS, so the router gets ROUTE_THREADS through it. Before that,
 # runs r12 to r14 asked for 12 and routed at 8.
-$(BUILD)/10_route.odb: $(BUILD)/9_grt.odb $(call stamp,flow/detail_route.tcl) $(BACK_END)
+$(BUILD)/10_route_drc.odb: $(BUILD)/9_grt.odb $(call stamp,flow/detail_route.tcl) $(BACK_END)
 	@test -z "$(ROUTE_MALLOC)" -o -f "$(ROUTE_MALLOC)" || { echo "route: no $(ROUTE_MALLOC)"; exit 1; }
 	THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(TIMED) $(NO_ASLR) openroad -no_init -no_splash -exit \
 	  -threads $(ROUTE_THREADS) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
+
+# ROUTE REPAIR
+# The markers that the router leaves are repaired by the wire ECO below with no cell change: each signal net that a
+# marker names loses its wires and is routed again, every other net keeps its wires, and the routed DEF before and
+# after is compared net by net. With no marker the router's database stands as it is. Then the routed database is
+# extracted and reported.
+ROUTE_REPAIR := $(BUILD)/route_repair
+$(BUILD)/10_route.odb: $(BUILD)/10_route_drc.odb $(call stamp,flow/route_markers.tcl flow/route_finish.tcl \
+  flow/eco_wires.tcl flow/eco_markers.tcl flow/compare_routes.py) $(BACK_END)
+	rm -rf $(ROUTE_REPAIR) $(BUILD)/10_route_repaired.odb
+	mkdir -p $(ROUTE_REPAIR)
+	count=$$(sed -n 's/^router violations: \([0-9]*\)$$/\1/p' $(BUILD)/logs/10_route.log); \
+	  tclsh flow/route_markers.tcl $(BUILD)/reports/10_route_drc.rpt "$$count" $(ROUTE_REPAIR)/marker.nets
+	if [ -s $(ROUTE_REPAIR)/marker.nets ]; then \
+	  $(MAKE) --no-print-directory eco-wires ECO_DB=$(BUILD)/10_route_drc.odb ECO_EDIT= ECO_SPEF= \
+	    ECO_BUILD=$(ROUTE_REPAIR) ECO_REROUTE_NETS=$(ROUTE_REPAIR)/marker.nets && \
+	  cp $(ROUTE_REPAIR)/eco_wires.odb $(BUILD)/10_route_repaired.odb; \
+	else \
+	  cp $(BUILD)/10_route_drc.odb $(BUILD)/10_route_repaired.odb; \
+	fi
+	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route_finish.log flow/route_finish.tcl
 
 # The last timing misses are repaired on the routed database, and only the nets that changed are routed again.
 $(BUILD)/11_eco.odb: $(BUILD)/10_route.odb $(call stamp,flow/eco.tcl flow/eco.config flow/rvt.tcl) $(BACK_END)
@@ -74,14 +95,16 @@ ECO_ROUTE_SCOPE ?= window
 ECO_WINDOW_MARGIN ?= 30
 # Last detailed route iteration. Iterations 0 to 2 route only the nets without wires.
 ECO_ROUTE_END_ITER ?= 1
+# A file of nets to route again besides those that the change touches, one name a line; empty for none.
+ECO_REROUTE_NETS ?=
 
-.PHONY: eco-wires check-compare-routes check-eco-markers
+.PHONY: eco-wires check-compare-routes check-eco-markers check-route-markers
 eco-wires:
 	@test -f $(ECO_DB) || { echo "eco-wires: no $(ECO_DB)"; exit 1; }
 	mkdir -p $(ECO_BUILD)
 	rm -f $(ECO_BUILD)/eco_wires.odb $(ECO_BUILD)/eco_wires_failed.odb $(ECO_BUILD)/after.def $(ECO_BUILD)/eco_wires.rpt
 	ECO_DB=$(ECO_DB) ECO_EDIT=$(ECO_EDIT) ECO_BUILD=$(ECO_BUILD) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
-	  ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+	  ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_REROUTE_NETS=$(ECO_REROUTE_NETS) \
 	  /usr/bin/time -f "eco-wires: %e s, %M kB" -a -o $(ECO_BUILD)/times.txt \
 	  $(OPENROAD) -log $(ECO_BUILD)/eco_wires.log flow/eco_wires.tcl
 	python3 flow/compare_routes.py $(ECO_BUILD)/before.def $(ECO_BUILD)/after.def --rerouted $(ECO_BUILD)/rerouted.nets \
@@ -94,12 +117,21 @@ check-compare-routes:
 	! python3 flow/compare_routes.py tests/cases/eco/routes_before.def tests/cases/eco/routes_after_moved.def \
 	  --rerouted tests/cases/eco/rerouted.nets
 
+# The route repair's marker list passes on a hand-written report of four markers and writes their four nets, and fails
+# on a wrong count and on a marker that names only a supply net and a cell.
+check-route-markers:
+	mkdir -p build/checks/route_markers
+	tclsh flow/route_markers.tcl tests/cases/eco/markers.rpt 4 build/checks/route_markers/marker.nets
+	test "$$(cat build/checks/route_markers/marker.nets)" = "$$(printf 'hold[2]\nhold_net_1\nnet_far\nnet_near')"
+	! tclsh flow/route_markers.tcl tests/cases/eco/markers.rpt 5 build/checks/route_markers/wrong_count.nets
+	! tclsh flow/route_markers.tcl tests/cases/route/markers_supply.rpt 2 build/checks/route_markers/supply.nets
+
 # The wire ECO's marker rule counts a planted marker on a new cell and two on rerouted nets against the change.
 check-eco-markers:
 	tclsh tests/eco/markers_test.tcl
 
 clean-back-end:
-	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS) \
+	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS) $(ROUTE_REPAIR) \
 	  $(WRITTEN_VIEWS) $(BUILD)/views.manifest
 
 # HAND-OFF VIEWS

@@ -5,21 +5,16 @@ load_stage 9_grt $::env(SDC_FUNC)
 
 # ROUTE
 # ASAP7 has no antenna rules, so no antenna repair follows.
-detailed_route -output_drc $build/reports/10_route.drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "router violations: $violations"
+# The router stops after iteration ROUTE_END_ITER - 1. On run r18 it reached 5 metal spacing markers in iteration 8
+# and kept them through iterations 9 and 10, each about 10 minutes on one core, so the route stops there and the
+# markers that are left go to the repair stage (flow/route_repair.tcl), which routes their nets again. A report of
+# the markers is written after each iteration.
+set end_iter 9
+detailed_route -output_drc $build/reports/10_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter \
+  -verbose 1
+puts "router violations: [drt::detailed_route_num_drvs]"
 if {![design_is_routed]} {
   save_stage 10_route_failed
   fail "unrouted nets remain"
 }
-if {$violations} {
-  save_stage 10_route_failed
-  fail "$violations router violations, see $build/reports/10_route.drc.rpt"
-}
-save_stage 10_route
-
-# TIMING
-report_cells 10_route
-extract_corners 10_route
-report_trees 10_route
-report_corners 10_route
+save_stage 10_route_drc

@@ -93,8 +93,11 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# An empty ECO_EDIT changes no cell: only the nets named in ECO_REROUTE_NETS are routed again.
 timed change {
-  source $::env(ECO_EDIT)
+  if {$::env(ECO_EDIT) ne ""} {
+    source $::env(ECO_EDIT)
+  }
 }
 timed legalize {
   detailed_placement
@@ -105,7 +108,23 @@ foreach inst $locked {
 }
 
 # WIRES
-# A net whose pins changed, or one of whose cells is new or moved, loses its wires. Every other net keeps them.
+# A net whose pins changed, or one of whose cells is new or moved, loses its wires, and so does each net named in the
+# file ECO_REROUTE_NETS, one name a line, if one is given. Every other net keeps them.
+set named [dict create]
+if {$::env(ECO_REROUTE_NETS) ne ""} {
+  set file [open $::env(ECO_REROUTE_NETS)]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      fail "$::env(ECO_REROUTE_NETS): $name is not a signal net"
+    }
+    dict set named $name 1
+  }
+  close $file
+  if {![dict size $named]} {
+    fail "$::env(ECO_REROUTE_NETS) names no net"
+  }
+}
 set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -121,6 +140,9 @@ foreach net [signal_nets $block] {
     if {[dict exists $moved [[$iterm getInst] getName]]} {
       set touched 1
     }
+  }
+  if {[dict exists $named $name]} {
+    set touched 1
   }
   if {!$touched} continue
   set wire [$net getWire]
