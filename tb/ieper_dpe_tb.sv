@@ -16,6 +16,10 @@ module ieper_dpe_tb;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
+  // SPECIFIED TIMES
+  // Cycle after the other camera's TUSER edge in which a held TREADY is high again
+  localparam int RELEASE_CYCLE = 3;
+
   // CLOCKS
   real period_ns = 0.8333;
   logic core_clk = 1'b0;
@@ -358,10 +362,19 @@ module ieper_dpe_tb;
   int sof_seen [2] = '{0, 0};
   bit sof_held [2] = '{1'b0, 1'b0};
   bit hold_reported [2] = '{1'b0, 1'b0};
+  longint sof_edge [2] = '{0, 0};
+  bit sof_stalled [2] = '{1'b0, 1'b0};
+
+  // Releases of held starts of frame
   bit release_open [2] = '{1'b0, 1'b0};
   longint release_edge [2] = '{0, 0};
+  bit release_excused [2] = '{1'b0, 1'b0};
   int release_count = 0;
+  longint release_least = 0;
   longint release_most = 0;
+  string release_most_where = "";
+  int excused_count = 0;
+  longint excused_most = 0;
 
   function automatic string beat_text(logic [12:0] beat);
     return $sformatf("TUSER %0d TLAST %0d flag %0d luma %0d", beat[12], beat[11], beat[10], beat[9:0]);
@@ -396,30 +409,73 @@ module ieper_dpe_tb;
   endfunction
 
   // Release time counts the cycles from the edge that takes the other
-  // camera's start of frame to the end of the first cycle with TREADY high.
+  // camera's start of frame to the end of the first cycle with TREADY high,
+  // so RELEASE_CYCLE is the figure for a TREADY high in the stated cycle.
+  // A start of frame taken less than RELEASE_CYCLE edges after the other
+  // camera's start that evens the count is treated as held by it too, since
+  // the stated cycle can still lie after it.
+  //
+  // The bench cannot see a TUSER wait behind a stalled beat inside its input.
+  // It takes that input's TREADY low in the cycle after the TUSER edge as the
+  // sign, and a release after such a TUSER is counted apart and not checked.
+  function automatic void open_release(int c, longint edge_taken);
+    release_open[c] = 1'b1;
+    release_edge[c] = edge_taken;
+    release_excused[c] = core_cycle > edge_taken && sof_stalled[1 - c];
+  endfunction
+
+  function automatic void close_release(int c);
+    longint waited = core_cycle - release_edge[c];
+    release_open[c] = 1'b0;
+    if (release_excused[c]) begin
+      excused_count++;
+      if (waited > excused_most) excused_most = waited;
+      return;
+    end
+    if (release_count == 0 || waited < release_least) release_least = waited;
+    if (waited > release_most) begin
+      release_most = waited;
+      release_most_where = $sformatf("segment %0d of %s", segment, case_dir);
+    end
+    release_count++;
+  endfunction
+
   function automatic void check_frame_hold();
     int lead;
+    bit took [2];
+    for (int c = 0; c < 2; c++) begin
+      if (core_cycle == sof_edge[c] + 1) sof_stalled[c] = !cam_ready[c];
+    end
     for (int c = 0; c < 2; c++) begin
       if (sof_held[c] && cam_ready[c] && !hold_reported[c]) begin
         fail($sformatf("%s TREADY is high while it waits two frames ahead, %0d starts of frame taken against %0d on %s",
                        camera_name(c), sof_seen[c], sof_seen[1 - c], camera_name(1 - c)));
         hold_reported[c] = 1'b1;
       end
-      if (release_open[c] && cam_ready[c]) begin
-        release_open[c] = 1'b0;
-        release_count++;
-        if (core_cycle - release_edge[c] > release_most) release_most = core_cycle - release_edge[c];
+      if (release_open[c]) begin
+        if (core_cycle == release_edge[c] + 1) release_excused[c] = sof_stalled[1 - c];
+        if (cam_ready[c]) begin
+          close_release(c);
+        end else if (core_cycle - release_edge[c] == RELEASE_CYCLE && !release_excused[c]) begin
+          fail($sformatf("%s TREADY is still low in cycle %0d after the %s start of frame taken at edge %0d",
+                         camera_name(c), RELEASE_CYCLE, camera_name(1 - c), release_edge[c]));
+        end
       end
     end
     for (int c = 0; c < 2; c++) begin
-      if (cam_valid[c] && cam_ready[c] && cam_user[c]) sof_seen[c]++;
+      took[c] = cam_valid[c] && cam_ready[c] && cam_user[c];
+      if (took[c]) begin
+        sof_seen[c]++;
+        sof_edge[c] = core_cycle;
+        sof_stalled[c] = 1'b0;
+      end
     end
     for (int c = 0; c < 2; c++) begin
       lead = sof_seen[c] - sof_seen[1 - c];
-      if (sof_held[c] && lead < 2) begin
-        release_open[c] = 1'b1;
-        release_edge[c] = core_cycle;
-      end
+      if (sof_held[c] && lead < 2)
+        open_release(c, core_cycle);
+      else if (took[c] && lead == 1 && sof_seen[1 - c] > 0 && core_cycle - sof_edge[1 - c] < RELEASE_CYCLE)
+        open_release(c, sof_edge[1 - c]);
       if (!sof_held[c] && lead >= 2) hold_reported[c] = 1'b0;
       sof_held[c] = lead >= 2;
     end
@@ -443,6 +499,8 @@ module ieper_dpe_tb;
       hold_known = 1'b0;
       sof_seen = '{0, 0};
       sof_held = '{1'b0, 1'b0};
+      sof_edge = '{0, 0};
+      sof_stalled = '{1'b0, 1'b0};
       release_open = '{1'b0, 1'b0};
     end
     if (core_cycle > 2 && !in_reset) begin

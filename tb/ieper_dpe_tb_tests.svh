@@ -385,8 +385,11 @@ task automatic frames_ahead_directed(int first);
   end
   early_config = 1'b0;
   if (first == 0 && release_count == 0) fail("no held start of frame was released");
-  $display("NOTE %0d held starts of frame released, TREADY high again at most %0d cycles after the other camera's start of frame",
-           release_count, release_most);
+  $display("NOTE %0d held starts of frame released, TREADY high again %0d to %0d cycles after the other camera's start of frame, the most first in %s",
+           release_count, release_least, release_most, release_most_where);
+  if (excused_count > 0)
+    $display("NOTE %0d more released after a TUSER that waited in its input, at most %0d cycles, not checked",
+             excused_count, excused_most);
   $display("NOTE UNPAIRED recorded at most %0d cycles after a band became unpairable", unpaired_most);
 endtask
 
