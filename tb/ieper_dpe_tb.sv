@@ -19,6 +19,13 @@ module ieper_dpe_tb;
   // SPECIFIED TIMES
   // Cycle after the other camera's TUSER edge in which a held TREADY is high again
   localparam int RELEASE_CYCLE = 3;
+  // Edges from the accepting edge to the one that records UNPAIRED
+  localparam int UNPAIRED_AFTER_SOF = 3;
+  localparam int UNPAIRED_AFTER_PIXEL = 4;
+
+  function automatic int unpaired_after_pixel(int width);
+    return UNPAIRED_AFTER_PIXEL + int'(width % 10 == 2);
+  endfunction
 
   // CLOCKS
   real period_ns = 0.8333;
@@ -271,6 +278,7 @@ module ieper_dpe_tb;
   int beat_limit [2] = '{MAX_BEATS, MAX_BEATS};  // last beat each driver may offer
   int watch_beat [2] = '{0, 0};
   longint watch_edge [2] = '{0, 0};              // edge that took the watched beat
+  bit watch_stalled [2] = '{1'b0, 1'b0};         // TREADY low in the cycle after it
   int sof_accepted [2] = '{0, 0};
   int frames_programmed = 0;
   bit core_reset_request = 1'b1;
@@ -506,6 +514,7 @@ module ieper_dpe_tb;
     if (core_cycle > 2 && !in_reset) begin
       check_frame_hold();
       for (int c = 0; c < 2; c++) begin
+        if (watch_edge[c] != 0 && core_cycle == watch_edge[c] + 1) watch_stalled[c] = !cam_ready[c];
         if (cam_valid[c] && cam_ready[c]) begin
           if (run_accepted[c] == 0) first_accept[c] = core_cycle;
           if (segment_accepted[c] == 0) segment_first_accept[c] = core_cycle;

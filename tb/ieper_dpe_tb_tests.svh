@@ -260,54 +260,110 @@ task automatic wait_quiet(int c, int cycles);
   end
 endtask
 
-// STATUS is read back to back until UNPAIRED shows. The bit was recorded
-// between the edges that took the last read without it and the first read
-// with it.
-task automatic time_unpaired(int limit, output longint cleared_edge, output longint set_edge);
-  logic [31:0] data;
-  logic [1:0] resp;
-  longint taken;
+// STATUS is read at every second reg_clk edge, with ARVALID and RREADY held
+// high, until UNPAIRED shows or the limit passes. The reads are placed so
+// that one is taken at the given edge. A read taken at an edge returns the
+// events recorded before it, so the bit was recorded from the edge of the
+// last read without it up to the edge before the first read with it.
+task automatic time_unpaired(longint aligned_edge, longint limit, longint bound_edge,
+                             output longint cleared_edge, output longint set_edge);
   longint start = core_cycle;
+  longint taken = 0;
+  longint next_edge;
+  bit late_reported = 1'b0;
   cleared_edge = core_cycle;
   set_edge = 0;
-  while (set_edge == 0 && core_cycle - start < limit) begin
-    axil_claim();
-    axil_read_timed(ADDR_STATUS, 0, data, resp, taken);
-    axil_release();
-    if (data[4]) set_edge = 2 * taken - 1;
-    else cleared_edge = 2 * taken - 1;
+  axil_claim();
+
+  // first read on the grid of the aligned edge
+  reg_step();
+  next_edge = 2 * (reg_cycle + 1) - 1;
+  while ((aligned_edge - next_edge) % 4 != 0) begin
+    reg_step();
+    next_edge = 2 * (reg_cycle + 1) - 1;
   end
+  s_axil_araddr = ADDR_STATUS;
+  s_axil_arvalid = 1'b1;
+  s_axil_rready = 1'b1;
+
+  while (set_edge == 0 && core_cycle - start < limit) begin
+    settle();
+    if (s_axil_rvalid) begin
+      if (s_axil_rresp !== OKAY) fail($sformatf("read of STATUS: RRESP %0d", s_axil_rresp));
+      axil_transfers++;
+      if (s_axil_rdata[4]) begin
+        set_edge = taken;
+      end else begin
+        cleared_edge = taken;
+        if (taken > bound_edge && !late_reported) begin
+          fail($sformatf("segment %0d: UNPAIRED still clear at the read taken at edge %0d, it must be recorded by edge %0d",
+                         segment, taken, bound_edge));
+          late_reported = 1'b1;
+        end
+      end
+    end
+    if (s_axil_arready) taken = 2 * (reg_cycle + 1) - 1;
+    reg_step();
+    if (set_edge != 0) s_axil_arvalid = 1'b0;
+  end
+  s_axil_arvalid = 1'b0;
+  s_axil_araddr = 8'($urandom);
+  reg_step();
+  s_axil_rready = 1'b0;
+  axil_release();
 endtask
 
 longint unpaired_most = 0;
+string unpaired_most_where = "";
+int unpaired_width = 0;
 
 // The event that leaves a band of camera c without a partner is the later
 // of its own last beat and the other camera's start of frame.
-function automatic void watch_unpaired(int c, int band_end, int other_sof);
+function automatic void watch_unpaired(int c, int band_end, int other_sof, int width);
   watch_beat[c] = band_end;
   watch_beat[1 - c] = other_sof;
   watch_edge = '{0, 0};
+  watch_stalled = '{1'b0, 1'b0};
+  unpaired_width = width;
 endfunction
 
+// The stated bound holds only when both watched beats go straight to the
+// head of their inputs, which the bench takes from TREADY high in the cycle
+// after each. The directed bands meet no other match or discard there.
 task automatic check_unpaired_time(int c);
   longint cleared_edge;
   longint set_edge;
   longint event_edge;
-  int limit = 8 * int'(frame_value(0, 0));
+  longint bound_edge;
+  longint aligned_edge;
+  longint recorded;
+  bit measurable;
+  string against;
+  int limit = 8 * unpaired_width;
   while (watch_edge[c] == 0 || watch_edge[1 - c] == 0) begin
     @(negedge core_clk);
     if (!drive_enable) return;
   end
   event_edge = watch_edge[0] > watch_edge[1] ? watch_edge[0] : watch_edge[1];
-  time_unpaired(limit, cleared_edge, set_edge);
+  while (core_cycle <= event_edge + 1) @(negedge core_clk);
+  bound_edge = watch_edge[c] + unpaired_after_pixel(unpaired_width);
+  if (watch_edge[1 - c] + UNPAIRED_AFTER_SOF > bound_edge) bound_edge = watch_edge[1 - c] + UNPAIRED_AFTER_SOF;
+  measurable = !watch_stalled[0] && !watch_stalled[1];
+  aligned_edge = (bound_edge % 2 == 0) ? bound_edge + 1 : bound_edge + 2;
+  time_unpaired(aligned_edge, limit, measurable ? bound_edge : event_edge + limit, cleared_edge, set_edge);
   if (set_edge == 0) begin
     fail($sformatf("segment %0d: UNPAIRED not set %0d cycles after the %s band became unpairable at cycle %0d",
                    segment, limit, camera_name(c), event_edge));
     return;
   end
-  $display("NOTE segment %0d: UNPAIRED recorded %0d to %0d cycles after the %s band became unpairable",
-           segment, cleared_edge - event_edge, set_edge - event_edge, camera_name(c));
-  if (set_edge - event_edge > unpaired_most) unpaired_most = set_edge - event_edge;
+  recorded = set_edge - 1 - event_edge;
+  against = measurable ? "stated bound" : "not checked against the bound of";
+  $display("NOTE segment %0d: UNPAIRED recorded %0d to %0d edges after the %s band became unpairable, %s %0d",
+           segment, cleared_edge - event_edge, recorded, camera_name(c), against, bound_edge - event_edge);
+  if (recorded > unpaired_most) begin
+    unpaired_most = recorded;
+    unpaired_most_where = $sformatf("segment %0d", segment);
+  end
 endtask
 
 task automatic finish_directed();
@@ -342,7 +398,7 @@ task automatic run_unpairable(int lead);
   int width = int'(frame_value(1, 0));
   for (int c = 0; c < 2; c++) beat_limit[c] = sof_beat(c, 1) - 1;
   beat_limit[lead] = sof_beat(lead, 1);
-  watch_unpaired(lead, sof_beat(lead, 1) + 8 * width - 1, sof_beat(1 - lead, 2));
+  watch_unpaired(lead, sof_beat(lead, 1) + 8 * width - 1, sof_beat(1 - lead, 2), width);
   start_segment(0, 0);
   wait_taken(lead, beat_limit[lead], 4000);
   wait_taken(1 - lead, beat_limit[1 - lead], 4000);
@@ -355,7 +411,7 @@ endtask
 
 task automatic run_idle_color();
   int width = int'(frame_value(0, 0));
-  watch_unpaired(0, 16 * width, sof_beat(1, 1));
+  watch_unpaired(0, 16 * width, sof_beat(1, 1), width);
   start_segment(0, 0);
   check_unpaired_time(0);
   finish_directed();
@@ -390,7 +446,9 @@ task automatic frames_ahead_directed(int first);
   if (excused_count > 0)
     $display("NOTE %0d more released after a TUSER that waited in its input, at most %0d cycles, not checked",
              excused_count, excused_most);
-  $display("NOTE UNPAIRED recorded at most %0d cycles after a band became unpairable", unpaired_most);
+  if (unpaired_most_where != "")
+    $display("NOTE UNPAIRED recorded at most %0d edges after a band became unpairable, first in %s",
+             unpaired_most, unpaired_most_where);
 endtask
 
 // WIDTH CHANGE
