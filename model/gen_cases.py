@@ -661,8 +661,20 @@ def frames_ahead(noise):
             quiet.add(Frame(config, mono, color, None), 3, 3)
 
     segments = [burst, overwrite, unpairable("mono"), unpairable("color"), idle, quiet]
+
+    # one-pixel frames for starts of frame that the bench offers a few cycles apart, then bands with their own registers
+    close = Segment()
+    close.add(frame(136, 16, 1024, 0, 30))
+    tick = frame(136, 20, 1100, -12, 10)
+    for _ in range(20):
+        close.add(tick, 1, 1)
+    for threshold, gain, offset, disparity in ((24, 1150, 8, 15), (12, 980, -20, 45), (30, 1210, 16, 70),
+                                               (18, 1060, -4, 25), (8, 1300, 40, 55)):
+        close.add(frame(136, threshold, gain, offset, disparity))
+
+    segments.append(close)
     status = [drops, drops, dpe.UNPAIRED | dpe.COLOR_SOF_DROP, dpe.UNPAIRED | dpe.MONO_SOF_DROP,
-              dpe.UNPAIRED | dpe.COLOR_SOF_DROP, drops]
+              dpe.UNPAIRED | dpe.COLOR_SOF_DROP, drops, drops]
     return Case("frames_ahead", segments, status=status)
 
 

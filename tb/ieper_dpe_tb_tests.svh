@@ -417,11 +417,75 @@ task automatic run_idle_color();
   finish_directed();
 endtask
 
+// Mono offers its start of frame mono_frame and color its start of frame
+// color_frame, color the given cycles later (earlier when negative), both
+// from an idle input. Each camera then sends the rest of that frame.
+task automatic offer_starts(int mono_frame, int color_frame, int offset);
+  int frames [2] = '{mono_frame, color_frame};
+  longint first;
+  for (int c = 0; c < 2; c++) wait_taken(c, sof_beat(c, frames[c]) - 1, 4000);
+  while (frames_programmed <= frames[0] || frames_programmed <= frames[1]) @(negedge core_clk);
+  repeat (8) @(negedge core_clk);
+
+  first = core_cycle + 4;
+  drive_start[0] = first + (offset < 0 ? -offset : 0);
+  drive_start[1] = first + (offset > 0 ? offset : 0);
+  for (int c = 0; c < 2; c++) beat_limit[c] = sof_beat(c, frames[c] + 1) - 1;
+  for (int c = 0; c < 2; c++) wait_taken(c, sof_beat(c, frames[c]), 4000);
+  if (sof_edge[1] - sof_edge[0] != offset)
+    fail($sformatf("segment %0d: starts of frame taken at edges %0d (mono) and %0d (color), wanted %0d cycles apart",
+                   segment, sof_edge[0], sof_edge[1], offset));
+  repeat (8) @(negedge core_clk);
+endtask
+
+// A camera alone takes the start of frame after its current one.
+task automatic single_start(int c, int f);
+  beat_limit[c] = sof_beat(c, f + 1) - 1;
+  wait_taken(c, sof_beat(c, f), 4000);
+  repeat (8) @(negedge core_clk);
+endtask
+
+// Frame 0 in both cameras, then one-pixel frames in pairs. The lead camera
+// takes one start alone, then offers its next one while the other camera's
+// start comes two cycles before it to two cycles after it, and the other
+// camera evens the count. Frames with a band follow, whose starts come up
+// to two cycles apart in both orders.
+task automatic run_close_starts();
+  int offsets [5] = '{-2, -1, 0, 1, 2};
+  int f = 0;
+  int seen;
+  for (int c = 0; c < 2; c++) beat_limit[c] = sof_beat(c, 1) - 1;
+  start_segment(0, 0);
+
+  // lead camera one frame ahead
+  for (int lead = 0; lead < 2; lead++) begin
+    foreach (offsets[i]) begin
+      single_start(lead, f + 1);
+      seen = release_count + excused_count;
+      if (lead == 0) offer_starts(f + 2, f + 1, offsets[i]);
+      else offer_starts(f + 1, f + 2, -offsets[i]);
+      if (release_count + excused_count == seen)
+        fail($sformatf("segment %0d: no release seen for the %s start of frame, the %s start taken at offset %0d from it",
+                       segment, camera_name(lead), camera_name(1 - lead), offsets[i]));
+      single_start(1 - lead, f + 2);
+      f += 2;
+    end
+  end
+
+  // starts of the same frame
+  foreach (offsets[i]) begin
+    offer_starts(f + 1, f + 1, offsets[i]);
+    f++;
+  end
+  beat_limit = '{MAX_BEATS, MAX_BEATS};
+  finish_directed();
+endtask
+
 // Segments of tests/cases/frames_ahead from the given one on.
 task automatic frames_ahead_directed(int first);
   case_dir = "tests/cases/frames_ahead";
   early_config = 1'b1;
-  for (int k = first; k < 6; k++) begin
+  for (int k = first; k < 7; k++) begin
     core_reset_pulse(4);
     if (!load_segment(k)) begin
       fail($sformatf("frames_ahead needs segment %0d in %s", k, case_dir));
@@ -433,6 +497,7 @@ task automatic frames_ahead_directed(int first);
       2: run_unpairable(0);
       3: run_unpairable(1);
       4: run_idle_color();
+      6: run_close_starts();
       default: begin
         start_segment(0, 0);
         finish_directed();
