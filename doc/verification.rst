@@ -79,10 +79,11 @@ run                 drives                                                      
 ``axil``            register reads and writes only, and short streams that set the   see below
                     status bits
 ``frames_ahead``    the ``arith`` case with color a frame and a half behind, then    mono waits at its third start of frame; TREADY low from the
-                    the six directed segments of case ``frames_ahead`` after core    beat after a start of frame two frames ahead until the other
-                    resets: starts of frame in consecutive cycles, bands that can    camera's start of frame; UNPAIRED within 8 x W cycles of a
-                    never be paired with either camera ahead, 15 and 31 frames       band becoming unpairable; no stall of both inputs; output and
-                    without output                                                   STATUS exact
+                    the seven directed segments of case ``frames_ahead`` after       beat after a start of frame two frames ahead, and high again
+                    core resets: starts of frame in consecutive cycles, bands that   in the third cycle after the other camera's start of frame;
+                    can never be paired with either camera ahead, 15 and 31 frames   UNPAIRED recorded by the stated edge and within 8 x W cycles
+                    without output, starts of frame up to two cycles apart           of a band becoming unpairable; no stall of both inputs;
+                                                                                     output and STATUS exact
 ==================  ===============================================================  ==============================================================
 
 The ``axil`` run checks every register's reset value and read-back, byte
@@ -95,12 +96,39 @@ a register model. Short streams with a TLAST on the wrong column and a start
 of frame inside a band then set STATUS bits 0 to 3. They must be cleared by
 writing ones, by a core reset and by a register reset.
 
+Frame hold and UNPAIRED timing
+------------------------------
+
+The ``frames_ahead`` run checks two timing figures of the Ieper-DPE
+specification, given in its sections "Stalls" and "Frames, bands and output
+order". A release is counted from the edge that accepts the other camera's
+TUSER to the end of the first cycle with the held TREADY high, so a TREADY
+high in the third cycle gives 3, and a larger figure fails. A start of frame
+taken at the same edge as the other camera's start that evens the count, or
+one or two edges after it, counts as held by that start, because the third
+cycle after it can still lie ahead. The bench cannot see a TUSER wait behind a
+stalled beat inside its input. It takes the other input's TREADY low in the
+cycle after that TUSER as the sign and leaves such a release unchecked. No run
+has one so far.
+
+For UNPAIRED the bench follows the interface specification, section
+Registers: a read at a ``reg_clk`` edge returns the events recorded before
+that edge. STATUS is read at every second ``reg_clk`` edge, and one read falls
+on the first ``reg_clk`` edge after the stated edge and must return the bit.
+When the stated edge is itself a ``reg_clk`` edge, that read comes one edge
+later, and a delay of one edge goes unseen. The bound is checked only when
+each watched beat is followed by a cycle with TREADY high, since the stated
+edge assumes beats that go straight to the head of their inputs. The three
+directed bands without a partner meet no other match or discard near the
+decision.
+
 Results
 -------
 
-All twelve runs pass on the current RTL, with DISPARITY_RANGE = 96. Together
-they take about 5 s of processor time (``make bench`` at commit
-``6ce27e5``). The bench runs in CI on every commit since.
+Eleven of the twelve runs pass on the current RTL, with DISPARITY_RANGE = 96.
+``frames_ahead`` fails on the UNPAIRED bound, as described below. Together
+the runs take about 7 s of processor time, and ``make bench`` takes 2 min
+with two Verilator jobs (commit ``cb5479c``).
 
 ==================  ==============  =======  ============  =============
 run                 beats checked   cycles   mono stalls   color stalls
@@ -116,7 +144,7 @@ run                 beats checked   cycles   mono stalls   color stalls
 ``sof_midband``     704             17,336   742           249
 ``arith``           45,184          73,934   0             0
 ``axil``            0               2,436    0             0
-``frames_ahead``    46,784          125,406  5,833         3,852
+``frames_ahead``    47,168          135,732  5,833         3,852
 ==================  ==============  =======  ============  =============
 
 ``workload`` gives ``FIGURE pixels_per_cycle 1.0000``. The width change stall
@@ -124,11 +152,23 @@ is 6,990 and 7,000 cycles against a bound of 10,240. In ``reset_core`` the
 core reset lasts 22 cycles, because segment 1's frame 0 registers are written
 while the core is in reset, and 1,024 beats of segment 0 came out before it.
 In the ``arith`` part of ``frames_ahead`` mono stalls 1,593 cycles, where at
-least 544 are needed. Its six held starts of frame each see TREADY high again
-3 cycles after the other camera's start of frame, and UNPAIRED is read set 2
-to 9 cycles after a band becomes unpairable (STATUS is read every 6 cycles).
-Backpressure runs with seeds 1 to 6 all stall both inputs and pass (commit
-``ab2c0e7``).
+least 544 are needed. All 17 releases of the run see TREADY high again in the
+third cycle after the other camera's start of frame, 7 of them in the
+``arith`` part and the first six directed segments and 10 in segment 6. With
+the release cycle set to 2 in a copy of the bench, the check failed in the
+``arith`` part, in segments 0 to 3 and at each offset of segment 6 that
+stalls. In segments 2 and 3 (W = 152) the read 6 edges after the band's last
+pixel still returns UNPAIRED clear, where the stated edge is the fifth, and in
+segment 4 (W = 136) the read 5 edges after it, where the stated edge is the
+fourth. With both bounds one edge longer the run passes. In segment 6 the lead
+camera's TREADY is low for two cycles after a start of frame taken at the same
+edge as the other camera's, and for one cycle after one taken an edge after
+it. In the second case the other camera's start comes first at the pins, so
+the lead camera's start does not put it two frames ahead there. The
+sequencer's discard flag rises at the stated edge, and the event reaches the
+register block's record one edge later, so the stated UNPAIRED figures count
+to the decision rather than to the record that STATUS shows. Backpressure runs
+with seeds 1 to 6 all stall both inputs and pass (commit ``ab2c0e7``).
 
 Running
 -------
