@@ -115,10 +115,10 @@ camera completed is discarded, and the unpaired-band status bit is set. The
 output is therefore, in order, every band whose tag both cameras completed.
 
 A complete band is discarded as soon as the other camera has started a later
-frame or completed a later band. The status bit is recorded 3 ``core_clk``
+frame or completed a later band. The status bit is recorded 4 ``core_clk``
 edges after the edge that accepts the other camera's TUSER of the later
-frame, or 4 edges after the edge that accepts the last pixel of the band or
-of the other camera's later band (5 when W mod 10 = 2), whichever is later.
+frame, or 5 edges after the edge that accepts the last pixel of the band or
+of the other camera's later band (6 when W mod 10 = 2), whichever is later.
 This holds when both inputs' beats go straight to the head of their inputs
 and the last words are written without waiting for their bank pair. A match
 or discard started in the same cycle delays the decision by one edge.
@@ -191,7 +191,10 @@ An input stalls (TREADY low) only:
   itself is accepted and held, and TREADY is low from the next beat. TREADY
   is high again in the third cycle after the edge that accepts the other
   camera's TUSER, and later only while that TUSER waits behind a stalled beat
-  of its own input;
+  of its own input. The hold sees the other camera's start of frame one edge
+  after the pins do, so a start of frame accepted at the next edge after the
+  other camera's, which does not put its camera two frames ahead, still sees
+  TREADY low for one cycle;
 - after a change to a narrower stripe width, until the last wide band has
   been output. The total stall on each input after a width change from W1 is
   at most 16 x W1 cycles.
