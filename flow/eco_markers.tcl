@@ -19,9 +19,21 @@ proc read_markers {file} {
 
 # A marker belongs to the change when one of its sources is a rerouted net or a new or moved cell. Each marker is
 # written to the list file, and the counts of the change's and the other markers are returned.
+# The database escapes the brackets of bus names (hold\[2\]) and the marker sources have lost the backslashes, so
+# names are compared without them.
 proc sort_markers {markers rerouted moved list_file} {
   set change 0
   set other 0
+  set plain [dict create]
+  foreach name [dict keys $rerouted] {
+    dict set plain [string map {\\ {}} $name] 1
+  }
+  set rerouted $plain
+  set plain [dict create]
+  foreach name [dict keys $moved] {
+    dict set plain [string map {\\ {}} $name] 1
+  }
+  set moved $plain
   set file [open $list_file w]
   foreach marker $markers {
     lassign $marker type sources

@@ -115,10 +115,13 @@ if {$::env(ECO_REROUTE_NETS) ne ""} {
   set file [open $::env(ECO_REROUTE_NETS)]
   foreach name [split [string trim [read $file]] \n] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       fail "$::env(ECO_REROUTE_NETS): $name is not a signal net"
     }
-    dict set named $name 1
+    dict set named [$net getName] 1
   }
   close $file
   if {![dict size $named]} {

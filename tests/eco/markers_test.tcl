@@ -1,9 +1,10 @@
 # Sorts a hand-written router report with one marker on a new cell, two on rerouted nets (one of them with an
-# escaped bus name) and one on kept nets only, and fails unless three count against the change.
+# escaped bus name) and one on kept nets only, and fails unless three count against the change. The rerouted names
+# are given as the database gives them, with escaped brackets.
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $root/flow/eco_markers.tcl
 
-set rerouted [dict create hold_net_1 1 {hold[2]} 1]
+set rerouted [dict create hold_net_1 1 {hold\[2\]} 1]
 set moved [dict create port_hold_eco_0 1]
 if {[llength $argv]} {
   set report [lindex $argv 0]
