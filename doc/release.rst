@@ -23,8 +23,10 @@ a commit with these views.
 
 The RTL has since been mended for five faults found by simulation against
 the specification, and the constraints carry 40 ps of pin phase error
-between the clocks. Run r18 lays out the mended RTL and had not reached its
-sign-off when it stopped (run record r18). Release 1.0 is to be made from
+between the clocks. Runs r18 and r19 lay out the mended RTL. Neither
+reached a routed database that the flow accepts: r19's router left 5
+spacing markers on double-spaced clock root nets, which its route repair
+could not clear (run records r18 and r19). Release 1.0 is to be made from
 the mended RTL, so r17's views below are not the release's.
 
 Views of run r17

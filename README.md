@@ -18,13 +18,17 @@ now carries the mends of five faults found by simulation against the
 specification (the start-of-frame hold, bands that can never be paired,
 the output TUSER after 16 frames without output, and the matcher's word
 limit after power-up), and the constraints carry 40 ps of pin phase error
-between the two clocks as inter-clock uncertainty. Run r18, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder,
-lays them out. Its global route was run again after a fix to the routed
-clock balance, which changes no other stage input, and met 34.5 ps of
-`core_clk` skew at SS with no overflow. When the session stopped, its detailed route was in its eleventh iteration, with 5 metal spacing violations on M3 and M4 left since the ninth. The sign-off of the
-mended RTL's layout, its views and the figures below for it are still to
-come (run record r18).
+between the two clocks as inter-clock uncertainty. Run r18 laid them out
+through global route (34.5 ps of `core_clk` skew at SS, no overflow). Run
+r19 routed r18's global-route database again with a route stage that stops
+after iteration 8 and a route repair that routes the nets of the last
+markers again. The router left 5 spacing markers, all on root nets of the
+mono reader's gated pair clocks, which carry double spacing, in one crowd
+of pair clock gates. The repair made 45 markers of them on the rerouted
+nets and failed, so the mended RTL's layout has no routed database that the
+flow accepts (run record r19). The next step is a new tree stage without
+the double spacing on those root nets, or with padding for the pair clock
+gates, and a new route.
 
 Run r15 (commit `117ef3e`) passed `SIGNOFF PASS` with 29 checks and every
 own check, from a clean checkout in one go, and recorded
@@ -130,7 +134,7 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
 
 The test command that CI runs is `make ci`: the schedule model check
 (`make check-model`), the matcher's unit bench (`make check-matcher`), the tests of the route comparison, of the wire
-ECO's marker rule and of the clock phase report on hand-written cases, the sign-off command's lock, design, bench, coverage
+ECO's marker rule, of the route repair's marker list and of the clock phase report on hand-written cases, the sign-off command's lock, design, bench, coverage
 and mutant checks, the flow through detailed placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database,
@@ -144,9 +148,15 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 ## Open items
 
 - The mended RTL's layout is not signed off. Run r18 stopped with the
-  session before its sign-off (run record r18). Until it is signed off,
-  the signed-off layout and the committed views (r15's and r17's) are of
-  the RTL before the mends.
+  session in its detailed route, and run r19's route left 5 markers that
+  its route repair could not clear (run records r18 and r19). Until it is
+  signed off, the signed-off layout and the committed views (r15's and
+  r17's) are of the RTL before the mends.
+- The route repair (`10_route` from `10_route_drc` in `flow/back_end.mk`)
+  routes the nets of the router's last markers again in the wire ECO's
+  window, through two iterations. On run r19's five markers on
+  double-spaced clock root nets it made 45 and failed. It has not been
+  seen to clear a marker.
 - Release 1.0 is not made. It needs the mended RTL signed off, its views
   committed, and a release run that rebuilds them. The release notes
   (Ieper-DPE release notes) give the tools and the known limitations that
@@ -196,6 +206,12 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   stale run name in its first line passes it.
 - The slow and fast SPEF views are the same file: one set of extraction
   rules serves both corners.
+- The start-of-frame hold sees the other camera's start of frame one edge
+  after the pins do. A start of frame accepted at the next edge after the
+  other camera's, which does not put its camera two frames ahead, still
+  sees TREADY low for one cycle (specification, Stalls). The bench showed
+  it in `frames_ahead` segment 6; the RTL is unchanged, and the bench has no
+  check that TREADY is high outside the listed stalls.
 - Band tags carry the frame number in 4 bits. A band whose last word waits
   for its bank pair, with the output held off, while both cameras pass 16
   or more frames without completing a band, could be paired with the other
