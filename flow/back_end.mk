@@ -30,25 +30,13 @@ $(BUILD)/10_route_drc.odb: $(BUILD)/9_grt.odb $(call stamp,flow/detail_route.tcl
 	THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(TIMED) $(NO_ASLR) openroad -no_init -no_splash -exit \
 	  -threads $(ROUTE_THREADS) -log $(BUILD)/logs/10_route.log flow/detail_route.tcl
 
-# ROUTE REPAIR
-# The markers that the router leaves are repaired by the wire ECO below with no cell change: each signal net that a
-# marker names loses its wires and is routed again, every other net keeps its wires, and the routed DEF before and
-# after is compared net by net. With no marker the router's database stands as it is. Then the routed database is
-# extracted and reported.
-ROUTE_REPAIR := $(BUILD)/route_repair
+# ROUTER MARKERS
+# The router's last markers are counted against its log, and a marker is taken to sign-off only when it names a net
+# with a non-default rule (flow/route_finish.tcl gives the reason). Then the routed database is extracted and reported.
 $(BUILD)/10_route.odb: $(BUILD)/10_route_drc.odb $(call stamp,flow/route_markers.tcl flow/route_finish.tcl \
-  flow/eco_wires.tcl flow/eco_markers.tcl flow/compare_routes.py) $(BACK_END)
-	rm -rf $(ROUTE_REPAIR) $(BUILD)/10_route_repaired.odb
-	mkdir -p $(ROUTE_REPAIR)
+  flow/eco_markers.tcl) $(BACK_END)
 	count=$$(sed -n 's/^router violations: \([0-9]*\)$$/\1/p' $(BUILD)/logs/10_route.log); \
-	  tclsh flow/route_markers.tcl $(BUILD)/reports/10_route_drc.rpt "$$count" $(ROUTE_REPAIR)/marker.nets
-	if [ -s $(ROUTE_REPAIR)/marker.nets ]; then \
-	  $(MAKE) --no-print-directory eco-wires ECO_DB=$(BUILD)/10_route_drc.odb ECO_EDIT= ECO_SPEF= \
-	    ECO_BUILD=$(ROUTE_REPAIR) ECO_REROUTE_NETS=$(ROUTE_REPAIR)/marker.nets && \
-	  cp $(ROUTE_REPAIR)/eco_wires.odb $(BUILD)/10_route_repaired.odb; \
-	else \
-	  cp $(BUILD)/10_route_drc.odb $(BUILD)/10_route_repaired.odb; \
-	fi
+	  tclsh flow/route_markers.tcl $(BUILD)/reports/10_route_drc.rpt "$$count" $(BUILD)/reports/10_route.marker_nets
 	$(TIMED) $(OPENROAD) -log $(BUILD)/logs/10_route_finish.log flow/route_finish.tcl
 
 # The last timing misses are repaired on the routed database, and only the nets that changed are routed again.
@@ -97,6 +85,8 @@ ECO_WINDOW_MARGIN ?= 30
 ECO_ROUTE_END_ITER ?= 1
 # A file of nets to route again besides those that the change touches, one name a line; empty for none.
 ECO_REROUTE_NETS ?=
+# 1: the nets in ECO_REROUTE_NETS are routed with the default rule.
+ECO_DEFAULT_RULE ?= 0
 
 .PHONY: eco-wires check-compare-routes check-eco-markers check-route-markers
 eco-wires:
@@ -105,6 +95,7 @@ eco-wires:
 	rm -f $(ECO_BUILD)/eco_wires.odb $(ECO_BUILD)/eco_wires_failed.odb $(ECO_BUILD)/after.def $(ECO_BUILD)/eco_wires.rpt
 	ECO_DB=$(ECO_DB) ECO_EDIT=$(ECO_EDIT) ECO_BUILD=$(ECO_BUILD) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
 	  ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_REROUTE_NETS=$(ECO_REROUTE_NETS) \
+	  ECO_DEFAULT_RULE=$(ECO_DEFAULT_RULE) \
 	  /usr/bin/time -f "eco-wires: %e s, %M kB" -a -o $(ECO_BUILD)/times.txt \
 	  $(OPENROAD) -log $(ECO_BUILD)/eco_wires.log flow/eco_wires.tcl
 	python3 flow/compare_routes.py $(ECO_BUILD)/before.def $(ECO_BUILD)/after.def --rerouted $(ECO_BUILD)/rerouted.nets \
@@ -131,7 +122,7 @@ check-eco-markers:
 	tclsh tests/eco/markers_test.tcl
 
 clean-back-end:
-	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS) $(ROUTE_REPAIR) \
+	rm -rf $(BUILD)/8_* $(BUILD)/9_* $(BUILD)/10_* $(BUILD)/11_* $(BUILD)/final.* $(BUILD)/klayout.lyt $(VIEWS) \
 	  $(WRITTEN_VIEWS) $(BUILD)/views.manifest
 
 # HAND-OFF VIEWS

@@ -109,7 +109,9 @@ foreach inst $locked {
 
 # WIRES
 # A net whose pins changed, or one of whose cells is new or moved, loses its wires, and so does each net named in the
-# file ECO_REROUTE_NETS, one name a line, if one is given. Every other net keeps them.
+# file ECO_REROUTE_NETS, one name a line, if one is given. Every other net keeps them. With ECO_DEFAULT_RULE at 1 a
+# named net loses its non-default rule, since the double spacing that the tree builder gives clock root nets is what
+# kept the router's last markers on them in a crowd of clock gates (run r19).
 set named [dict create]
 if {$::env(ECO_REROUTE_NETS) ne ""} {
   set file [open $::env(ECO_REROUTE_NETS)]
@@ -122,6 +124,10 @@ if {$::env(ECO_REROUTE_NETS) ne ""} {
       fail "$::env(ECO_REROUTE_NETS): $name is not a signal net"
     }
     dict set named [$net getName] 1
+    if {$::env(ECO_DEFAULT_RULE) && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "eco_wires: [$net getName] is routed with the default rule"
+    }
   }
   close $file
   if {![dict size $named]} {
