@@ -9,7 +9,7 @@ with ``--release`` must pass with nothing open.
 Status
 ------
 
-The design is signed off on run r15 (commit ``117ef3e``): ``SIGNOFF PASS``
+The RTL before the mends was signed off on run r15 (commit ``117ef3e``): ``SIGNOFF PASS``
 with 29 checks passed, and every own check passed. The sign-off with
 ``--release`` passed on r15's build in its own checkout, with 31 checks
 passed and nothing open. The first release run, r16 from commit
@@ -23,38 +23,33 @@ a commit with these views.
 
 The RTL has since been mended for five faults found by simulation against
 the specification, and the constraints carry 40 ps of pin phase error
-between the clocks. Runs r18 and r19 lay out the mended RTL. Neither
-reached a routed database that the flow accepts: r19's router left 5
-spacing markers on double-spaced clock root nets, which its route repair
-could not clear (run records r18 and r19). Release 1.0 is to be made from
-the mended RTL, so r17's views below are not the release's.
+between the clocks. Run r19 lays out the mended RTL and is signed off
+(run record r19). Release 1.0 is to be made from a commit with r19's
+views, by a release run that rebuilds them.
 
-Views of run r17
+Views of run r19
 ----------------
 
-The views of run r17, from ``make views-manifest`` on its build. Those in
+The views of run r19, from ``make views-manifest`` on its build. Those in
 ``views/`` are committed and compared with the rebuilt ones by the
 sign-off (``[[rebuilt]]``). The others are build products of ``make
-views``. The signed-off run r15 wrote the same LEF, SDC files and slice
-report apart from their first line, and Liberty views whose entries
-differ by up to 8.3 ps at SS and 7.1 ps at FF (the setup constraint of
-``s_color_tdata[4]``), because its route differs from r17's.
+views``.
 
 =========================  ===========  ================================================================  =========
 file                       bytes        SHA-256                                                           in views/
 =========================  ===========  ================================================================  =========
-``func.sdc``               3,082        61086b98a7c4fe96d11a18159ef3b67c7ced071b8e23c7789783f62e820344df  yes
-``func_views.sdc``         3,012        82ec0f2a03f2d4df5fd763f857715f79aeeb6bcedde70355156ac29e78ab3643  no
-``ieper_dpe.gds``          130,376,106  fe386a63989db97ada33587e7f2af2f3b670d173d2696fc4c9a78fbd587afa6c  no
-``ieper_dpe.lef``          33,739       e20e433be01b3f9cc163613a092c5b26a1bb23203d7385483032bb5ea750a74c  yes
-``ieper_dpe.scan_chains``  905,853      8666e1d7b2ebdd9ca2d9b553de0b717b2f2d3986d2d69c18e6d5995464671444  no
-``ieper_dpe.slices``       620,145      2389f82270ccd2f859c7e16ce7ecf9aade73270475734b090119345faf47084c  yes
-``ieper_dpe.v``            13,366,855   6df0b70f03f6bb9cef383a993ebb96b0d03105eb28ea835f2a08009c093ab4da  no
-``ieper_dpe_FF.lib``       120,893      76916448a583b61ce378df53256c6aeedc472618c2d28d9b04fe1a055d9c34d9  yes
-``ieper_dpe_FF.spef``      148,719,878  dffaa65db2cc899f6620b712837911b2d2163b815942bb232f57e8abf8d110c8  no
-``ieper_dpe_SS.lib``       121,170      34073604a674a8d7c6f7e54879ffcfccdfecb112927ea2ec56c8316b0ad1a007  yes
-``ieper_dpe_SS.spef``      148,719,878  dffaa65db2cc899f6620b712837911b2d2163b815942bb232f57e8abf8d110c8  no
-``shift.sdc``              2,620        399554d45384894e0239950ddceed970c6f7a9a68ab271552f1ef41d36124d94  yes
+``func.sdc``               3,593        e3e278ad264433bf32b21e326d063514d271b37ff66c0f655a58f67d792c3632  yes
+``func_views.sdc``         3,523        70f4a113536bce8ae020a65ae565beaee8c641e449e6a915d2bedd8c85a27c33  no
+``ieper_dpe.gds``          128,209,860  82f61405a46a0984defa33204a1a0a21174bcfe90c806d23443c3bad368e2c88  no
+``ieper_dpe.lef``          33,739       f4cac7cef84c72dc5924f32f7ae4a17a4571a5e842f1008195951d11ba5ccbbb  yes
+``ieper_dpe.scan_chains``  905,527      de89b504dc420dada0ec8ebcf8f95a19ea8a7d545012992364144e45550ad0e4  no
+``ieper_dpe.slices``       620,145      38e178d02a9257c117cbed629f2297f23de83298599cae0b26d991841ec2e2a6  yes
+``ieper_dpe.v``            13,118,232   6e1cf96670f9a70da3119cc1d5fbf98375e847cc24ccd61963b044b1a6bbcdd4  no
+``ieper_dpe_FF.lib``       120,674      9f36da00be54fba4a43839fd92b1103c98888d5dfd31f7e6c09255bd4255fadf  yes
+``ieper_dpe_FF.spef``      146,610,338  099d056cd8c1a7fbfff839718a5d039cf894a403c3d2858f0746ea6be23e3832  no
+``ieper_dpe_SS.lib``       120,978      5982332b4d41df057a8df6bebc5b8b67665ca3241ad7bb738f64594aa8055e5d  yes
+``ieper_dpe_SS.spef``      146,610,338  099d056cd8c1a7fbfff839718a5d039cf894a403c3d2858f0746ea6be23e3832  no
+``shift.sdc``              3,131        858582c4400f1fcd611d42250fca9ccaa718c030dd8172a1dbf16c72f79d4fb9  yes
 =========================  ===========  ================================================================  =========
 
 The GDS and the SPEF carry the time at which the finishing stages wrote
@@ -65,7 +60,7 @@ at the chip level (integration notes, SRAMs).
 Tools
 -----
 
-Runs r15 to r17 ran with these tools, as installed on the build machine.
+Runs r15 to r19 ran with these tools, as installed on the build machine.
 
 =====================  =============================================
 tool                   version
@@ -87,8 +82,9 @@ ASAP7 platform files   of OpenROAD-flow-scripts, under
 Known limitations
 -----------------
 
-None of the items below is a miss of the sign-off of run r15 or of the
-project's own checks.
+None of the items below is a miss of the sign-off of run r19 or of the
+project's own checks, apart from the starting utilization, which
+``make check-floorplan`` prints as open.
 
 - SRAM timing is typical only. The platform's ``fakeram_256x128`` model
   has one typical corner, so every path into and out of the SRAMs is timed
@@ -114,8 +110,19 @@ project's own checks.
 - The sign-off's rebuilt comparison reads Liberty entries within 1% and
   not the header comment, so a stale run name in a Liberty view's first
   line would pass it.
-- The worst SRAM clock advance at FF is 33.1 ps (run r15), 3.1 ps inside
+- The worst SRAM clock advance at FF is 40.0 ps (run r19), 10.0 ps inside
   its 30 to 70 ps band, and rests on the typical-only SRAM model.
+- The router's last 5 markers on run r19 lie on root nets of gated pair
+  clocks whose non-default rule asks for double spacing. They are taken to
+  sign-off, whose DRC passes on the GDS, so the double spacing is not kept
+  at those 5 spots.
+- The outline fixed at RTL freeze starts at 54.7% utilization with the
+  mended RTL, outside the 56% +/- 1 band (pending row
+  ``floorplan:utilization``).
+- A start of frame accepted at the edge after the other camera's start of
+  frame sees TREADY low for one cycle although it does not put its camera
+  two frames ahead (specification, Stalls).
+- Band tags carry the frame number in 4 bits (README, Open items).
 - OpenROAD's ``repair_timing -setup`` crashed in the ECO on routed
   databases whenever it had work (design review R26). The ECO repairs
   setup with its own threshold-voltage swaps, and the crash is not

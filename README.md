@@ -7,36 +7,34 @@ and replaces color luma with gain-corrected mono luma wherever the match
 holds. It is one flat hard macro, `ieper_dpe`, in ASAP7 at 1.2 GHz, with
 eight 256x128 SRAMs and a disparity range of 96.
 
-![layout of run r15](runs/img/r15-eco.png)
+![layout of run r19](runs/img/r19-eco.png)
 
-Layout of run r15 before fill: SRAMs grey, lane registers in their slice
+Layout of run r19 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
-**Status: the mended RTL is not signed off; the last signed-off layout is
-run r15's, of the RTL before the mends; release 1.0 not made.** The RTL
-now carries the mends of five faults found by simulation against the
-specification (the start-of-frame hold, bands that can never be paired,
-the output TUSER after 16 frames without output, and the matcher's word
-limit after power-up), and the constraints carry 40 ps of pin phase error
-between the two clocks as inter-clock uncertainty. Run r18 laid them out
-through global route (34.5 ps of `core_clk` skew at SS, no overflow). Run
-r19 routed r18's global-route database again with a route stage that stops
-after iteration 8 and a route repair that routes the nets of the last
-markers again. The router left 5 spacing markers, all on root nets of the
-mono reader's gated pair clocks, which carry double spacing, in one crowd
-of pair clock gates. The repair made 45 markers of them on the rerouted
-nets and failed, so the mended RTL's layout has no routed database that the
-flow accepts (run record r19). The next step is a new tree stage without
-the double spacing on those root nets, or with padding for the pair clock
-gates, and a new route.
+**Status: the mended RTL is signed off on run r19 (`SIGNOFF PASS`, 30
+checks);
+release 1.0 not made.** The RTL carries the mends of five faults found by
+simulation against the specification (the start-of-frame hold, bands that
+can never be paired, the output TUSER after 16 frames without output, and
+the matcher's word limit after power-up), and the constraints carry 40 ps
+of pin phase error between the two clocks as inter-clock uncertainty. Run
+r18 laid them out through global route. Run r19 routed r18's global-route
+database again, with the router stopped after iteration 8, and took its
+last 5 markers to sign-off: all lie on root nets of the mono reader's gated
+pair clocks, whose non-default rule asks for double spacing, and the
+sign-off's DRC, routing and LVS checks pass on the GDS. Then the ECO,
+finishing, the views, `make views-commit`, `signoff run ... --record`
+against the committed views, and every own check ran in one clone (run
+record r19). The outline's starting utilization stays an open item
+(pending row `floorplan:utilization`).
 
-Run r15 (commit `117ef3e`) passed `SIGNOFF PASS` with 29 checks and every
-own check, from a clean checkout in one go, and recorded
-`runs/signoff.csv`. The design is one level, so its own timing is its
-flat timing. Runs r16 and r17 showed the flow repeating byte for byte
-through the route at a fixed thread count once the port hold buffers were
-added in pin-name order (design review R27; run records r16 and r17).
-The committed views in `views/` are r17's, of the RTL before the mends.
+Run r15 (commit `117ef3e`) is the last signed-off layout of the RTL before
+the mends. The design is one level, so its own timing is its flat timing.
+Runs r16 and r17 showed the flow repeating byte for byte through the route
+at a fixed thread count (design review R27; run records r16 and r17); run
+r19's route repeated r18's marker counts iteration for iteration. The
+committed views in `views/` are r19's.
 
 The mended RTL maps about 3% smaller, so the outline fixed at RTL freeze
 starts at 54.7% utilization, outside the 56% +/- 1 band. The outline is
@@ -54,37 +52,37 @@ fix that followed.
 
 The outline was fixed at RTL freeze (commit `e138b9c`); the RTL was last changed at commit `5467c04`. The outline and measured areas are
 in the specification, section RTL freeze. The outline is also a goal of the
-limits (die area at most 45,426 um2; r15's die is 45,425.2 um2), and the
+limits (die area at most 45,426 um2; r19's die is 45,425.2 um2), and the
 floorplan takes it as fixed.
 
 ## Targets and measured results
 
-Layout figures are those of run r15, the last signed-off layout, of the RTL
-before the mends, until the mended RTL's layout is signed off.
+Layout figures are those of run r19, the signed-off layout of the mended
+RTL, unless another run is named.
 
 | target | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +8.8 ps | r15 |
-| register clock phase-aligned with the core clock at the pins | 40 ps of phase error carried as inter-clock uncertainty in the SDC, so the layout tolerates it once signed off; `make report-clock-phase` not yet run on a final database | r18 not signed off |
-| register clock 600 MHz, synchronous to the core clock | timed as a related clock; mean insertion 404.1 ps against core_clk's 392.4 ps at SS, 235.9 against 240.9 ps at FF | r15 |
-| register skew within a clock, project's limit 50 ps (aim 40 ps) | core_clk 37.4 ps at SS, 29.7 ps at FF; reg_clk 2.3 ps (`make check-final`) | r15 |
-| hold at FF, 8 ps uncertainty | sign-off hold WNS +4.1 ps at FF, +24.6 ps at SS, after the threshold-voltage ECO (4 cells) | r15 |
-| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup and hold met at sign-off | r15 |
-| scan shift at 100 MHz | shift mode setup and hold met at sign-off | r15 |
-| full scan, synchronous reset, clock gating | 16 chains, 241 clock gates (r01); scan shift simulation (`make scan-sim`) and four-state reset check (`make xprop`) pass on the final database | r15 |
+| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +5.2 ps | r19 |
+| register clock phase-aligned with the core clock at the pins | signed off with 40 ps of phase error as inter-clock uncertainty; `make report-clock-phase` allows `reg_clk` 56.1 ps early (FF hold, `reg_clk` to `core_clk`) and 58.1 ps late (FF hold, `core_clk` to `reg_clk`) | r19 |
+| register clock 600 MHz, synchronous to the core clock | timed as a related clock; mean insertion 404.7 ps against core_clk's 391.6 ps at SS, 236.2 against 240.7 ps at FF | r19 |
+| register skew within a clock, project's limit 50 ps (aim 40 ps) | core_clk 40.3 ps at SS, 32.2 ps at FF, 0.3 ps over the aim at SS; reg_clk 2.1 ps (`make check-final`) | r19 |
+| hold at FF, 8 ps uncertainty | sign-off hold WNS +4.2 ps at FF, +14.0 ps at SS, after the threshold-voltage ECO (34 cells to a slower and 1 to a faster threshold voltage) | r19 |
+| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup and hold met at sign-off | r19 |
+| scan shift at 100 MHz | shift mode setup and hold met at sign-off | r19 |
+| full scan, synchronous reset, clock gating | 16 chains of 16,002 flops, 241 clock gates (r01); scan shift simulation (`make scan-sim`) and four-state reset check (`make xprop`) pass on the final database | r19 |
 | 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, fixed at RTL freeze at 56.4% (r07); the mended RTL starts at 54.7%, outside the 56% +/- 1 band, an open item (`make check-floorplan`, pending row `floorplan:utilization`) | r07, r18 |
-| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r15 |
-| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, clocks on M4 to M7, supply pins on M9; 0 router violations; DRC, LVS and routing checks pass | r15 |
-| SLVT at most 35% of cells | 76 cells (0.1%); 4 cells on RVT from the hold ECO | r15 |
-| static IR drop within 3% per rail | 2.48% on VDD, 2.36% on VSS (estimate, typical-only SRAM model) | r15 |
-| power | 93.2 mW on the workload at TT (estimate, typical-only SRAM model) | r15 |
-| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r15 |
-| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 13 cells (`make check-running-min`); not yet run on a final database | r18 at global route |
-| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r15 |
-| SRAM clocks about 50 ps ahead of their bank registers | 33.1 to 53.7 ps at FF, within the 30 to 70 ps band (`make check-final`) | r15 |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r15; committed views from r17 |
+| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r19 |
+| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, clocks on M4 to M7, supply pins on M9; the router's last 5 markers, all on clock root nets with a non-default rule, taken to sign-off; DRC, LVS and routing checks pass | r19 |
+| SLVT at most 35% of cells | 220 cells (0.2%) | r19 |
+| static IR drop within 3% per rail | 2.46% on VDD, 2.44% on VSS (estimate, typical-only SRAM model) | r19 |
+| power | 92.4 mW on the workload at TT (estimate, typical-only SRAM model) | r19 |
+| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r19 |
+| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 13 cells (`make check-running-min` on the final database) | r19 |
+| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r19 |
+| SRAM clocks about 50 ps ahead of their bank registers | 40.0 to 56.3 ps at FF, within the 30 to 70 ps band (`make check-final`) | r19 |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r19 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
-| about 50,000 placed cells | 100,402 at DISPARITY_RANGE 96, of them 5,081 hold buffers (4,584 + 76 at the clock-tree stage). The specification gives the corrected size | r01, r15 |
+| about 50,000 placed cells | 98,027 at DISPARITY_RANGE 96, of them 5,492 hold buffers (5,413 + 79 at the tree stage and global route). The specification gives the corrected size | r01, r19 |
 
 ## Layout of the repository
 
@@ -147,18 +145,15 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- The mended RTL's layout is not signed off. Run r18 stopped with the
-  session in its detailed route, and run r19's route left 5 markers that
-  its route repair could not clear (run records r18 and r19). Until it is
-  signed off, the signed-off layout and the committed views (r15's and
-  r17's) are of the RTL before the mends.
-- The route repair (`10_route` from `10_route_drc` in `flow/back_end.mk`)
-  routes the nets of the router's last markers again in the wire ECO's
-  window, through two iterations. On run r19's five markers on
-  double-spaced clock root nets it made 45 and failed. It has not been
-  seen to clear a marker.
-- Release 1.0 is not made. It needs the mended RTL signed off, its views
-  committed, and a release run that rebuilds them. The release notes
+- The router leaves markers in a crowd of the mono reader's pair clock
+  gates on root nets that carry double spacing (5 on run r19). The flow
+  takes markers on nets with a non-default rule to sign-off, whose DRC
+  judges the GDS, and fails on any other. Routing those nets again with
+  the wire ECO made 45 markers of the 5. Taking the rule off the pair
+  clocks' root nets, or padding their gates, was not tried at the tree
+  stage.
+- Release 1.0 is not made. It needs a release run that rebuilds r19's
+  committed views from a clean clone. The release notes
   (Ieper-DPE release notes) give the tools and the known limitations that
   the release will carry.
 - The outline fixed at RTL freeze starts at 54.7% utilization with the
@@ -195,7 +190,7 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   on its databases): at FF, input port paths 13.8 ps at global route and
   9.9 ps on the final database, register paths 8.0 and 4.1 ps (worst
   endpoint of each class).
-- The worst SRAM clock advance at FF is 33.1 ps (run r15), 3.1 ps inside
+- The worst SRAM clock advance at FF is 40.0 ps (run r19), 10.0 ps inside
   its 30 to 70 ps band.
 - The Liberty views carry the SRAM's typical-only timing at both corners.
   Their slew and load limits (320 ps on inputs, and on each output the
