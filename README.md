@@ -13,8 +13,7 @@ Layout of run r19 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
 **Status: the mended RTL is signed off on run r19 (`SIGNOFF PASS`, 30
-checks);
-release 1.0 not made.** The RTL carries the mends of five faults found by
+checks); release 1.0 not made.** The RTL carries the mends of five faults found by
 simulation against the specification (the start-of-frame hold, bands that
 can never be paired, the output TUSER after 16 frames without output, and
 the matcher's word limit after power-up), and the constraints carry 40 ps
@@ -26,8 +25,7 @@ pair clocks, whose non-default rule asks for double spacing, and the
 sign-off's DRC, routing and LVS checks pass on the GDS. Then the ECO,
 finishing, the views, `make views-commit`, `signoff run ... --record`
 against the committed views, and every own check ran in one clone (run
-record r19). The outline's starting utilization stays an open item
-(pending row `floorplan:utilization`).
+record r19).
 
 Run r15 (commit `117ef3e`) is the last signed-off layout of the RTL before
 the mends. The design is one level, so its own timing is its flat timing.
@@ -45,8 +43,9 @@ global-route wires (a register that the tree builder hangs on a net of the
 tree first gets a delay buffer of its own), synthesis without ABC's fanout buffers, hold margins by
 path class (10 ps on register paths, 25 ps on input port paths), a fanout
 limit and slew margin in placement repair, spaced rail vias, and jemalloc
-for the router. It reaches 37.4 ps of `core_clk` skew at SS, against 77.2
-ps with the tree builder's own tree (run r10, the earlier signed-off run).
+for the router. It reached 37.4 ps of `core_clk` skew at SS on run r15 and
+40.3 ps on run r19, against 77.2 ps with the tree builder's own tree (run
+r10, the earlier signed-off run).
 Runs r12 to r14 of this flow failed; each record gives its cause and the
 fix that followed.
 
