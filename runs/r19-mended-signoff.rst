@@ -84,9 +84,17 @@ it failed, as intended::
    10_route: 1 router markers taken to sign-off, 1 refused
    FLOW FAILED: 1 router markers name no net with a non-default rule
 
-A second repair of the six nets with the rule taken off them (the wire
-ECO's new ``ECO_DEFAULT_RULE``) ran beside the sign-off at 4 threads; its
-result is not part of this run.
+A second repair of the six nets with the rule taken off the four clock root
+nets (the wire ECO's new ``ECO_DEFAULT_RULE``) ran beside the sign-off at 4
+threads, from the same router database, into a scratch folder::
+
+   router violations: 0 on rerouted nets or new cells, 626 other markers
+   compare_routes: 98760 nets compared, 98754 kept, 6 rerouted, 0 new, 0 changed outside the rerouted set, 0 missing
+   compare_routes: PASS
+
+So without the double spacing the four nets route clean in their crowd. That
+database was not taken further, extracted or signed off, and the signed-off
+layout keeps the rule and the 5 markers.
 
 Run
 ---
