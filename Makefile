@@ -107,16 +107,38 @@ check-floorplan: flow/check_floorplan.tcl
 BENCH_BUILD := build/bench
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.replace(' ', ':') for run in json.load(open('design.json'))['bench']['plusargs']))")
 
+# Runs the bench built in folder $(1) once for each run in $(2)
+define bench_runs
+	@failed=0; for run in $(2); do \
+	  args=$$(echo $$run | tr ':' ' '); \
+	  $(1)/obj/Vieper_dpe_tb $$args +period_ns=0.8333 > $(1)/run.log 2>&1; \
+	  if [ "$$(grep -c 'BENCH FAIL' $(1)/run.log)" = 0 ] && grep -q '^BENCH PASS' $(1)/run.log; then echo "pass $$args"; else echo "FAIL $$args"; tail -n 5 $(1)/run.log; failed=1; fi; \
+	done; exit $$failed
+endef
+
 .PHONY: bench
 bench: | $(BENCH_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module ieper_dpe_tb -Itb --Mdir $(BENCH_BUILD)/obj $(RTL_FILES) tb/models/*.v tb/ieper_dpe_tb.sv > $(BENCH_BUILD)/build.log
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ':' ' '); \
-	  $(BENCH_BUILD)/obj/Vieper_dpe_tb $$args +period_ns=0.8333 > $(BENCH_BUILD)/run.log 2>&1; \
-	  if [ "$$(grep -c 'BENCH FAIL' $(BENCH_BUILD)/run.log)" = 0 ] && grep -q '^BENCH PASS' $(BENCH_BUILD)/run.log; then echo "pass $$args"; else echo "FAIL $$args"; tail -n 5 $(BENCH_BUILD)/run.log; failed=1; fi; \
-	done; exit $$failed
+	$(call bench_runs,$(BENCH_BUILD),$(BENCH_RUNS))
 
 $(BENCH_BUILD):
+	mkdir -p $@
+
+# BENCH AT DISPARITY_RANGE 128
+# The bench sets no parameter of the design, so this build takes a copy of the top with its default changed. The
+# cases keep their expectation at 96, which the backpressure case alone does not give at 128.
+BENCH128_BUILD := build/bench128
+BENCH128_RUNS := $(filter-out +test=backpressure%,$(BENCH_RUNS))
+
+.PHONY: bench-128
+bench-128: | $(BENCH128_BUILD)
+	sed 's/DISPARITY_RANGE = 96/DISPARITY_RANGE = 128/' rtl/ieper_dpe.sv > $(BENCH128_BUILD)/ieper_dpe.sv
+	grep -q 'DISPARITY_RANGE = 128' $(BENCH128_BUILD)/ieper_dpe.sv
+	verilator --binary --timing -j 4 -Wno-fatal --top-module ieper_dpe_tb -Itb --Mdir $(BENCH128_BUILD)/obj \
+	  $(filter-out rtl/ieper_dpe.sv,$(RTL_FILES)) $(BENCH128_BUILD)/ieper_dpe.sv tb/models/*.v tb/ieper_dpe_tb.sv > $(BENCH128_BUILD)/build.log
+	$(call bench_runs,$(BENCH128_BUILD),$(BENCH128_RUNS))
+
+$(BENCH128_BUILD):
 	mkdir -p $@
 
 # MATCHER UNIT BENCH
@@ -188,6 +210,7 @@ ci:
 ci-function:
 	$(MAKE) check-model
 	$(MAKE) check-matcher
+	$(MAKE) bench-128
 	$(MAKE) check-compare-routes check-eco-markers check-route-markers check-clock-phase
 	$(MAKE) signoff-function
 

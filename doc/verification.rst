@@ -82,8 +82,8 @@ run                 drives                                                      
                     the seven directed segments of case ``frames_ahead`` after       beat after a start of frame two frames ahead, and high again
                     core resets: starts of frame in consecutive cycles, bands that   in the third cycle after the other camera's start of frame;
                     can never be paired with either camera ahead, 15 and 31 frames   UNPAIRED recorded by the stated edge and within 8 x W cycles
-                    without output, starts of frame up to two cycles apart           of a band becoming unpairable; no stall of both inputs;
-                                                                                     output and STATUS exact
+                    without output, starts of frame up to two cycles apart, then     of a band becoming unpairable; no stall of both inputs;
+                    the five segments of case ``held_output``                        output and STATUS exact
 ==================  ===============================================================  ==============================================================
 
 The ``axil`` run checks every register's reset value and read-back, byte
@@ -121,6 +121,32 @@ each watched beat is followed by a cycle with TREADY high, since the stated
 edge assumes beats that go straight to the head of their inputs. The three
 directed bands without a partner meet no other match or discard near the
 decision.
+
+Held output
+-----------
+
+Band tags carry the frame number in 4 bits. The segments of case
+``held_output`` check that a band whose last word waits for its bank pair is
+still paired by its own frame after both cameras have passed up to 16 frames
+without a band. Both inputs are offered a beat in every cycle, and TREADY
+follows each segment's hold-off schedule. In segments 0 to 3, TREADY falls
+after 27 beats, in line 3 of band 0, when the output fetch stands at line 7.
+Color then writes its band 2 of frame 0 up to the last two words and goes on
+to the short frames. A hold-off from 23 to 30 beats gives the same at both
+ranges. One of 22 or fewer stops both inputs for good, and one of 31 or more
+lets the fetch end first, so the band is discarded at once. TREADY rises when both
+cameras have taken the start of the last frame. The bench fails a segment
+whose output never reaches the hold-off or whose inputs stop before it ends.
+
+A mono band cannot wait in this way within one stripe width. The output
+reads mono at least 13 words behind the fetch position, and the mono queue
+holds 7 words, so mono stops inside the band until the fetch ends. With both
+cameras sending band 2 of frame 0, a hold-off of 30 beats or fewer stopped
+both inputs, and one from 31 to 64 let band 2 be matched before the short
+frames. Segment
+4 therefore lets both cameras complete band 1 of a W = 136 frame while the
+output of a W = 640 band is fetched, which outlasts 15 short frames without
+any hold-off. That band must be output without TUSER.
 
 Results
 -------
@@ -179,7 +205,8 @@ From the repository root::
     build/tb/obj/Vieper_dpe_tb +test=skew +period_ns=0.8333
 
 ``+seed=N`` seeds the random pacing, ``+case_dir=DIR`` reads another case
-folder and ``+skew_small=N`` changes the short skew. A negative N puts color
+folder and ``+skew_small=N`` changes the short skew. ``+test=held_output`` runs
+the ``held_output`` segments alone, and ``+segment=k`` only segment k of them. A negative N puts color
 ahead by -N cycles in place of mono. The bench sets no parameter of the
 design, so a build at a range of 128 takes a copy of ``rtl/ieper_dpe.sv``
 with its default changed, while the case files keep their expectation at 96.
@@ -197,6 +224,11 @@ and 1 cycles at a range of 96. At 128 the bench is built into
 ``sed 's/DISPARITY_RANGE = 96/DISPARITY_RANGE = 128/' rtl/ieper_dpe.sv``, in
 place of the top in the file list, and run with the skews 36, 37, -37 and
 -38. A skew that stalls makes the run fail, as it should.
+
+``make bench-128`` builds the bench in the same way into ``build/bench128``
+and runs every run but ``backpressure``, whose expected output differs at 128
+from beat 1,064 in the reference model. CI runs it after the matcher's unit
+bench.
 
 Function checks of the sign-off command
 ---------------------------------------

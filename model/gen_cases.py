@@ -45,6 +45,7 @@ class Segment:
     frames: list = field(default_factory=list)
     mono: list = field(default_factory=list)
     color: list = field(default_factory=list)
+    hold: tuple = None               # output beats before TREADY falls, starts of frame of each camera before it rises
 
     def add(self, frame, mono_beats=None, color_beats=None):
         """Append one frame, cut after mono_beats or color_beats beats of that camera when given."""
@@ -70,6 +71,7 @@ class Case:
     status: list                     # expected STATUS per segment
     valid: tuple = (0.0, 1.0)        # allowed fraction of valid output blocks
     checks: list = field(default_factory=list)
+    same_at: tuple = ()              # other disparity ranges that must give the same output and status
 
 
 # SCENES
@@ -678,6 +680,42 @@ def frames_ahead(noise):
     return Case("frames_ahead", segments, status=status)
 
 
+def held_output(noise):
+    width = 136
+    config = dpe.FrameConfig(width=width, threshold=16, gain=1024, offset=0)
+
+    def frame(disparities, frame_config=config):
+        color, mono, disparity = scene(noise, frame_config.width, [[(0, d)] for d in disparities])
+        return Frame(frame_config, mono, color, disparity)
+
+    def short_frames(segment, count):
+        tick = frame([0])
+        for _ in range(count):
+            segment.add(tick, 1, 1)
+
+    # Color completes band 2 of frame 0, which mono leaves out, and the output is held in line 3 of band 0.
+    # Its fetch then stands at line 7, so the band's last word waits while both cameras pass count frames.
+    segments = []
+    for count in (7, 11, 15, 16):
+        segment = Segment(hold=(3 * (width - dpe.MARGIN) + 3, count + 2))
+        segment.add(frame([20, 35, 50]), 2 * 8 * width, None)
+        short_frames(segment, count)
+        segment.add(frame([60, 75, 90]))
+        segments.append(segment)
+
+    # both cameras complete band 1 of a narrow frame while the output of a wide band is still being fetched
+    wide = dpe.FrameConfig(width=640, threshold=16, gain=1024, offset=0)
+    segment = Segment(hold=(0, 0))
+    segment.add(frame([30, 45], wide))
+    segment.add(frame([25, 40]))
+    short_frames(segment, 15)
+    segment.add(frame([55, 70]))
+    segments.append(segment)
+
+    drops = dpe.MONO_SOF_DROP | dpe.COLOR_SOF_DROP
+    return Case("held_output", segments, status=[drops | dpe.UNPAIRED] * 4 + [drops], same_at=(128,))
+
+
 # Winning disparities of the targets. Every lane wins in the exact frames, and every lane sits
 # on each side of the threshold with either kind of roaring line. The threshold frames come in
 # pairs whose runner-ups are spread over the lanes together.
@@ -817,6 +855,7 @@ CASE_BUILDERS = [
     (sof_midband, 1009),
     (arith, 1010),
     (frames_ahead, 1011),
+    (held_output, 1012),
 ]
 
 
@@ -839,6 +878,8 @@ def write_case(directory, case, results):
         write_hex(directory / f"s{index}_frames.hex", words, 3, count=len(configs))
         write_hex(directory / f"s{index}_expect.hex", result.output, 4)
         write_hex(directory / f"s{index}_status.hex", [result.status], 2)
+        if segment.hold is not None:
+            write_hex(directory / f"s{index}_hold.hex", segment.hold, 4)
 
 
 # CHECKS AND SUMMARY
@@ -900,6 +941,11 @@ def build(directory):
         segments = [(dpe.decode_input(s.streams()[0]), dpe.decode_input(s.streams()[1]), s.configs()) for s in case.segments]
         results = dpe.run(segments)
         failures += len(summarise(case, results))
+        for disparity_range in case.same_at:
+            other = dpe.run(segments, disparity_range)
+            if any(not np.array_equal(a.output, b.output) or a.status != b.status for a, b in zip(results, other)):
+                print(f"{'':14s} ERROR output differs at DISPARITY_RANGE {disparity_range}")
+                failures += 1
         write_case(directory / case.name, case, results)
     return failures
 

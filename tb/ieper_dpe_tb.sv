@@ -290,6 +290,16 @@ module ieper_dpe_tb;
   // Output hold-off for each 256-cycle stretch of the backpressure run.
   int hold_choices [4] = '{50, 80, 90, 100};
 
+  // Scheduled hold-off: TREADY falls once hold_beats output beats are taken, and rises again
+  // once both cameras have taken hold_starts starts of frame.
+  int hold_beats = 0;
+  int hold_starts = 0;
+  int hold_taken = 0;
+  bit output_held = 1'b0;
+  bit hold_done = 1'b0;
+  longint hold_from = 0;
+  longint hold_until = 0;
+
   // A beat that is offered stays until taken. Each start of frame waits until
   // its frame's registers are written.
   always @(posedge core_clk) begin
@@ -297,7 +307,14 @@ module ieper_dpe_tb;
     bit offer;
     core_rst_n <= !core_reset_request;
     if (vary_hold && core_cycle % 256 == 0) hold_percent = hold_choices[$urandom_range(3)];
-    m_luma_tready <= $urandom_range(99) >= hold_percent;
+    if (hold_beats > 0 && !hold_done) begin
+      if (m_luma_tvalid && m_luma_tready) hold_taken++;
+      if (!output_held && hold_taken >= hold_beats) begin
+        output_held = 1'b1;
+        hold_from = core_cycle;
+      end
+    end
+    m_luma_tready <= $urandom_range(99) >= hold_percent && !output_held;
     for (int c = 0; c < 2; c++) begin
       if (cam_valid[c] && cam_ready[c]) begin
         if (cam_user[c]) sof_accepted[c]++;
@@ -329,6 +346,11 @@ module ieper_dpe_tb;
           cam_last[c] <= 1'($urandom);
         end
       end
+    end
+    if (output_held && sof_accepted[0] >= hold_starts && sof_accepted[1] >= hold_starts) begin
+      output_held = 1'b0;
+      hold_done = 1'b1;
+      hold_until = core_cycle;
     end
     if (restart_request) begin
       restart_cycle = core_cycle;
@@ -756,6 +778,7 @@ module ieper_dpe_tb;
       "skew": test_skew();
       "width_change": test_width_change();
       "frames_ahead": test_frames_ahead();
+      "held_output": test_held_output();
       "axil": test_axil();
       "regs_midframe", "line_errors", "sof_midband", "arith": run_all_segments(1'b1);
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -179,7 +179,7 @@ endtask
 // FRAMES AHEAD
 // Color starts a frame and a half late, so mono reaches its third start of
 // frame before color's second and must wait there. The directed segments of
-// tests/cases/frames_ahead follow.
+// tests/cases/frames_ahead follow, then the segments of tests/cases/held_output.
 task automatic test_frames_ahead();
   int sof [3] = '{0, 0, 0};
   int found = 0;
@@ -213,6 +213,8 @@ task automatic test_frames_ahead();
   $display("NOTE color %0d cycles behind: stalls mono %0d color %0d, at least %0d on mono",
            delay, segment_stalls[0], segment_stalls[1], least);
   frames_ahead_directed(0);
+  case_dir = "tests/cases/held_output";
+  held_output_segments(-1);
 endtask
 
 // Beat index of camera c's start of frame f, one past the stream when it has none.
@@ -514,6 +516,56 @@ task automatic frames_ahead_directed(int first);
   if (unpaired_most_where != "")
     $display("NOTE UNPAIRED recorded at most %0d edges after a band became unpairable, first in %s",
              unpaired_most, unpaired_most_where);
+endtask
+
+// HELD OUTPUT
+// Both inputs are offered a beat in every cycle while both cameras pass frames without a band,
+// and TREADY is held low at the points that each segment's s<k>_hold.hex gives. A schedule of
+// zeros leaves TREADY high.
+task automatic held_output_segments(int only);
+  logic [31:0] schedule [0:3];
+  int k = only < 0 ? 0 : only;
+  int found = 0;
+  early_config = 1'b1;
+  while ((only < 0 || k == only) && load_segment(k)) begin
+    found++;
+    core_reset_pulse(4);
+    schedule = '{EMPTY, EMPTY, EMPTY, EMPTY};
+    $readmemh(segment_file(k, "hold"), schedule);
+    if (schedule[0] != 32'd2 || (schedule[1] == 32'd0) != (schedule[2] == 32'd0) || schedule[3] != EMPTY) begin
+      fail($sformatf("%s is not a hold-off schedule of two entries", segment_file(k, "hold")));
+      break;
+    end
+    hold_beats = int'(schedule[1]);
+    hold_starts = int'(schedule[2]);
+    hold_taken = 0;
+    hold_done = 1'b0;
+    set_deadline($sformatf("held_output segment %0d", k), 400_000);
+    start_segment(0, 0);
+    finish_directed();
+
+    // a hold that never came leaves the segment without its hazard
+    if (hold_beats > 0 && !hold_done && !output_held)
+      fail($sformatf("segment %0d: the output never reached beat %0d, where TREADY is to fall", segment, hold_beats));
+    else if (hold_beats > 0 && !hold_done)
+      fail($sformatf("segment %0d: output still held, %0d starts of frame wanted on each input, mono took %0d, color %0d",
+                     segment, hold_starts, sof_accepted[0], sof_accepted[1]));
+    else if (hold_beats > 0)
+      $display("NOTE segment %0d: TREADY low after %0d beats for %0d cycles, until both cameras took %0d starts of frame",
+               segment, hold_beats, hold_until - hold_from, hold_starts);
+    output_held = 1'b0;
+    hold_beats = 0;
+    k++;
+  end
+  early_config = 1'b0;
+  if (found == 0) fail($sformatf("no segment found in %s", case_dir));
+endtask
+
+// +segment=k runs segment k alone
+task automatic test_held_output();
+  int only = -1;
+  void'($value$plusargs("segment=%d", only));
+  held_output_segments(only);
 endtask
 
 // WIDTH CHANGE

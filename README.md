@@ -115,6 +115,7 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
 ## Use
 
     make bench        # the self-checking bench on the RTL (Verilator)
+    make bench-128    # the same at DISPARITY_RANGE 128, every run but backpressure
     make check-matcher  # the matcher's unit bench at DISPARITY_RANGE 128, every case from zeros, ones and random starts
     make cases        # regenerate tests/cases from the model
     make flow         # synthesis through detailed placement, with the layout picture
@@ -130,7 +131,8 @@ Only `SIGNOFF PASS` from that command counts as signed off. A whole
     make eco-wires ECO_DB=... ECO_EDIT=...  # a wire change on a routed database, only the changed nets routed again
 
 The test command that CI runs is `make ci`: the schedule model check
-(`make check-model`), the matcher's unit bench (`make check-matcher`), the tests of the route comparison, of the wire
+(`make check-model`), the matcher's unit bench (`make check-matcher`), the bench at DISPARITY_RANGE 128
+(`make bench-128`), the tests of the route comparison, of the wire
 ECO's marker rule, of the route repair's marker list and of the clock phase report on hand-written cases, the sign-off command's lock, design, bench, coverage
 and mutant checks, the flow through detailed placement (it stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
