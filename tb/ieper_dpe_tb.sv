@@ -20,7 +20,7 @@ module ieper_dpe_tb;
   // Cycle after the other camera's TUSER edge in which a held TREADY is high again
   localparam int RELEASE_CYCLE = 3;
   // Edges from the accepting edge to the one that records UNPAIRED
-  localparam int UNPAIRED_AFTER_SOF = 4;
+  localparam int UNPAIRED_AFTER_SOF = 3;
   localparam int UNPAIRED_AFTER_PIXEL = 5;
 
   function automatic int unpaired_after_pixel(int width);
