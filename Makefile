@@ -87,7 +87,7 @@ clean-flow:
 
 # BACK END AND GATE-LEVEL CHECKS
 # The run named in the first line of each view. Set it to the run whose databases the views are built from.
-VIEWS_RUN := r19
+VIEWS_RUN := r20
 include flow/back_end.mk
 views: $(BUILD)/reports/final.slices
 CHECK_DESIGN ?= $(BUILD)/7_dpl.odb

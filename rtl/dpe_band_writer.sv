@@ -19,6 +19,7 @@ module dpe_band_writer #(
   input  logic [37:0]  config_even,         // {width, threshold, gain, offset} by frame parity
   input  logic [37:0]  config_odd,
   output logic [3:0]   frame_count,
+  output logic         frame_start,
   output logic [8:0]   band_count,
   output logic         band_end_queued,
   input  logic [3:0]   other_frame_count,
@@ -40,7 +41,9 @@ module dpe_band_writer #(
   // COMPLETE BANDS
   output logic         band_full,
   output logic         band_full_pair,
-  output logic [3:0]   pair_frame [2],
+  output logic         band_tag,
+  output logic         band_tag_pair,
+  output logic [1:0]   pair_age [2],          // frames this camera started since the band, 3 for 3 or more
   output logic [8:0]   pair_band [2],
   output logic [37:0]  pair_config [2],
 
@@ -131,6 +134,7 @@ module dpe_band_writer #(
   logic [9:0]  next_width_last;
 
   assign frame_count = sof_count_q;
+  assign frame_start = take_pixel && start_frame;
   assign band_count = band_q;
 
   // A start of frame that would put this camera two frames ahead waits. The flag is registered from
@@ -205,9 +209,23 @@ module dpe_band_writer #(
   end
 
   // COMPLETE BAND TAGS
+  // A band keeps its frame as an age, not a frame number, because its last word can wait for its
+  // pair while both cameras pass any number of frames. The sequencer orders the two cameras' bands
+  // when the later one is tagged, while the ages it needs are still exact.
+  assign band_tag = take_pixel && band_done;
+  assign band_tag_pair = fill_pair_q;
+
   always_ff @(posedge clk) begin
-    if (take_pixel && band_done) begin
-      pair_frame[fill_pair_q] <= sof_count_q;
+    for (int pair = 0; pair < 2; pair++) begin
+      if (band_tag && fill_pair_q == 1'(pair))
+        pair_age[pair] <= 2'd0;
+      else if (frame_start && pair_age[pair] != 2'd3)
+        pair_age[pair] <= pair_age[pair] + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_tag) begin
       pair_band[fill_pair_q] <= band_q;
       pair_config[fill_pair_q] <= frame_config_q;
     end
@@ -269,7 +287,7 @@ module dpe_band_writer #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       band_end_queued <= 1'b0;
-    else if (take_pixel && band_done)
+    else if (band_tag)
       band_end_queued <= 1'b1;
     else if (band_full)
       band_end_queued <= 1'b0;

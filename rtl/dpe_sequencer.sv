@@ -16,18 +16,23 @@ module dpe_sequencer (
   input  logic        mono_band_end_queued,
   input  logic        mono_band_full,
   input  logic        mono_band_full_pair,
-  input  logic [3:0]  mono_pair_frame [2],
+  input  logic        mono_band_tag,
+  input  logic        mono_band_tag_pair,
+  input  logic [1:0]  mono_pair_age [2],
   input  logic [8:0]  mono_pair_band [2],
   output logic [1:0]  mono_pair_free,
   output logic [1:0]  mono_pair_held,
 
   // COLOR PAIRS
   input  logic [3:0]  color_frame_count,
+  input  logic        color_frame_start,
   input  logic [8:0]  color_band_count,
   input  logic        color_band_end_queued,
   input  logic        color_band_full,
   input  logic        color_band_full_pair,
-  input  logic [3:0]  color_pair_frame [2],
+  input  logic        color_band_tag,
+  input  logic        color_band_tag_pair,
+  input  logic [1:0]  color_pair_age [2],
   input  logic [8:0]  color_pair_band [2],
   input  logic [37:0] color_pair_config [2],
   output logic [1:0]  color_pair_free,
@@ -109,15 +114,55 @@ module dpe_sequencer (
     assign color_pair_held[pair] = color_state_q[pair] == PAIR_HELD;
   end
 
+  // FRAME ORDER OF BANDS
+  // A band's frame is its camera's frame count less its age. The counts are never more than one frame
+  // apart, so the ages, saturating at 3, give the exact order of a new band against every stored
+  // one. The order is kept from then on, because two bands that wait long enough both saturate.
+  logic [3:0] count_lead;
+  logic [3:0] tag_diff [2][2];            // [mono pair][color pair], mono frame less color frame
+  logic       tag_new [2][2];
+  logic       same_frame_q [2][2];
+  logic       mono_frame_older_q [2][2];
+
+  assign count_lead = mono_frame_count - color_frame_count;
+
+  always_comb begin
+    for (int mono_pair = 0; mono_pair < 2; mono_pair++) begin
+      for (int color_pair = 0; color_pair < 2; color_pair++) begin
+        logic mono_new;
+        logic color_new;
+
+        mono_new = mono_band_tag && mono_band_tag_pair == 1'(mono_pair);
+        color_new = color_band_tag && color_band_tag_pair == 1'(color_pair);
+        tag_new[mono_pair][color_pair] = mono_new || color_new;
+        if (mono_new && !color_new)
+          tag_diff[mono_pair][color_pair] = count_lead + 4'(color_pair_age[color_pair]);
+        else if (color_new && !mono_new)
+          tag_diff[mono_pair][color_pair] = count_lead - 4'(mono_pair_age[mono_pair]);
+        else
+          tag_diff[mono_pair][color_pair] = count_lead;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int mono_pair = 0; mono_pair < 2; mono_pair++) begin
+      for (int color_pair = 0; color_pair < 2; color_pair++) begin
+        if (tag_new[mono_pair][color_pair]) begin
+          same_frame_q[mono_pair][color_pair] <= tag_diff[mono_pair][color_pair] == 4'd0;
+          mono_frame_older_q[mono_pair][color_pair] <= tag_diff[mono_pair][color_pair][3];
+        end
+      end
+    end
+  end
+
   // TAG COMPARE
-  logic [3:0] mono_frame;
-  logic [3:0] color_frame;
   logic [8:0] mono_band;
   logic [8:0] color_band;
-  logic [3:0] frame_diff;
   logic       mono_full;
   logic       color_full;
   logic       both_full;
+  logic       heads_same_frame;
   logic       tags_equal;
   logic       mono_older;
   logic       mono_passed;
@@ -127,31 +172,28 @@ module dpe_sequencer (
   logic       discard_mono_q;
   logic       discard_color_q;
 
-  assign mono_frame = mono_pair_frame[mono_head_q];
-  assign color_frame = color_pair_frame[color_head_q];
   assign mono_band = mono_pair_band[mono_head_q];
   assign color_band = color_pair_band[color_head_q];
-  assign frame_diff = mono_frame - color_frame;
   assign mono_full = mono_state_q[mono_head_q] == PAIR_FULL;
   assign color_full = color_state_q[color_head_q] == PAIR_FULL;
   assign both_full = mono_full && color_full;
-  assign tags_equal = frame_diff == 4'd0 && mono_band == color_band;
-  assign mono_older = frame_diff[3] || (frame_diff == 4'd0 && mono_band < color_band);
+  assign heads_same_frame = same_frame_q[mono_head_q][color_head_q];
+  assign tags_equal = heads_same_frame && mono_band == color_band;
+  assign mono_older = mono_frame_older_q[mono_head_q][color_head_q] ||
+                      (heads_same_frame && mono_band < color_band);
 
   // UNPAIRABLE BANDS
   // A complete band is discarded without waiting for the other camera's next band once that camera
   // has moved past its tag with no complete band of its own left to write.
-  function automatic logic moved_past(input logic [3:0] frame, input logic [8:0] band,
-                                      input logic [3:0] tag_frame, input logic [8:0] tag_band);
-    logic [3:0] lead;
-    lead = frame - tag_frame;
+  function automatic logic moved_past(input logic [3:0] lead, input logic [8:0] band,
+                                      input logic [8:0] tag_band);
     return (lead != 4'd0 && !lead[3]) || (lead == 4'd0 && band > tag_band);
   endfunction
 
   assign mono_passed = !color_full && !color_band_end_queued &&
-                       moved_past(color_frame_count, color_band_count, mono_frame, mono_band);
+                       moved_past(4'(mono_pair_age[mono_head_q]) - count_lead, color_band_count, mono_band);
   assign color_passed = !mono_full && !mono_band_end_queued &&
-                        moved_past(mono_frame_count, mono_band_count, color_frame, color_band);
+                        moved_past(count_lead + 4'(color_pair_age[color_head_q]), mono_band_count, color_band);
 
   // A decision is made on the states of the previous cycle, so every action clears them for one cycle.
   always_ff @(posedge clk) begin
@@ -186,30 +228,37 @@ module dpe_sequencer (
   assign unpaired = discard_mono_q || discard_color_q;
 
   // FIRST BAND OF A FRAME
-  // Bands are output in the order they are matched. The frame of the last matched band is kept
-  // with a flag for 16 color starts of frame since, after which its 4-bit number means nothing.
-  logic [3:0] last_match_frame_q;
-  logic       last_match_valid_q;
-  logic       frames_wrapped_q;
-  logic       match_first;
+  // Bands are output in the order they are matched. Each color pair keeps whether its band is of the
+  // frame of the last matched band, set when the band is tagged or when the other pair is matched.
+  logic last_current_q;                 // last matched band is of color's current frame
+  logic color_pairs_same_q;
+  logic same_as_last_q [2];
+  logic match_first;
 
-  assign match_first = !last_match_valid_q || frames_wrapped_q || color_frame != last_match_frame_q;
+  assign match_first = !same_as_last_q[color_head_q];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_match_valid_q <= 1'b0;
-      frames_wrapped_q <= 1'b0;
-    end else if (match_start) begin
-      last_match_valid_q <= 1'b1;
-      frames_wrapped_q <= 1'b0;
-    end else if (color_sof_accept && color_pin_frame_q + 4'd1 == last_match_frame_q) begin
-      frames_wrapped_q <= 1'b1;
+    if (!rst_n)
+      last_current_q <= 1'b0;
+    else if (match_start)
+      last_current_q <= color_pair_age[color_head_q] == 2'd0 && !color_frame_start;
+    else if (color_frame_start)
+      last_current_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (color_band_tag)
+      color_pairs_same_q <= color_pair_age[!color_band_tag_pair] == 2'd0;
+    for (int pair = 0; pair < 2; pair++) begin
+      if (color_band_tag && color_band_tag_pair == 1'(pair))
+        same_as_last_q[pair] <= match_start ? color_pair_age[color_head_q] == 2'd0 : last_current_q;
+      else if (match_start && color_head_q != 1'(pair))
+        same_as_last_q[pair] <= color_pairs_same_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (match_start) begin
-      last_match_frame_q <= color_frame;
       set_config_q[start_set_q] <= color_pair_config[color_head_q];
       set_first_q[start_set_q] <= match_first;
       set_mono_pair_q[start_set_q] <= mono_head_q;

@@ -134,7 +134,9 @@ module ieper_dpe #(
   logic [119:0] mono_wr_data;
   logic        mono_band_full;
   logic        mono_band_full_pair;
-  logic [3:0]  mono_pair_frame [2];
+  logic        mono_band_tag;
+  logic        mono_band_tag_pair;
+  logic [1:0]  mono_pair_age [2];
   logic [8:0]  mono_pair_band [2];
   logic [37:0] mono_pair_config [2];
   logic        mono_line_error;
@@ -143,6 +145,7 @@ module ieper_dpe #(
   logic        color_tready;
   logic        color_sof_accept;
   logic [3:0]  color_frame_count;
+  logic        color_frame_start;
   logic [8:0]  color_band_count;
   logic        color_band_end_queued;
   logic [1:0]  color_pair_free;
@@ -153,7 +156,9 @@ module ieper_dpe #(
   logic [119:0] color_wr_data;
   logic        color_band_full;
   logic        color_band_full_pair;
-  logic [3:0]  color_pair_frame [2];
+  logic        color_band_tag;
+  logic        color_band_tag_pair;
+  logic [1:0]  color_pair_age [2];
   logic [8:0]  color_pair_band [2];
   logic [37:0] color_pair_config [2];
   logic        color_line_error;
@@ -184,6 +189,7 @@ module ieper_dpe #(
     .config_even       (config_even),
     .config_odd        (config_odd),
     .frame_count       (mono_frame_count),
+    .frame_start       (),
     .band_count        (mono_band_count),
     .band_end_queued   (mono_band_end_queued),
     .other_frame_count (color_frame_count),
@@ -199,7 +205,9 @@ module ieper_dpe #(
     .wr_data           (mono_wr_data),
     .band_full         (mono_band_full),
     .band_full_pair    (mono_band_full_pair),
-    .pair_frame        (mono_pair_frame),
+    .band_tag          (mono_band_tag),
+    .band_tag_pair     (mono_band_tag_pair),
+    .pair_age          (mono_pair_age),
     .pair_band         (mono_pair_band),
     .pair_config       (mono_pair_config),
     .line_error        (mono_line_error),
@@ -223,6 +231,7 @@ module ieper_dpe #(
     .config_even       (config_even),
     .config_odd        (config_odd),
     .frame_count       (color_frame_count),
+    .frame_start       (color_frame_start),
     .band_count        (color_band_count),
     .band_end_queued   (color_band_end_queued),
     .other_frame_count (mono_frame_count),
@@ -238,7 +247,9 @@ module ieper_dpe #(
     .wr_data           (color_wr_data),
     .band_full         (color_band_full),
     .band_full_pair    (color_band_full_pair),
-    .pair_frame        (color_pair_frame),
+    .band_tag          (color_band_tag),
+    .band_tag_pair     (color_band_tag_pair),
+    .pair_age          (color_pair_age),
     .pair_band         (color_pair_band),
     .pair_config       (color_pair_config),
     .line_error        (color_line_error),
@@ -389,16 +400,21 @@ module ieper_dpe #(
     .mono_band_end_queued  (mono_band_end_queued),
     .mono_band_full        (mono_band_full),
     .mono_band_full_pair   (mono_band_full_pair),
-    .mono_pair_frame       (mono_pair_frame),
+    .mono_band_tag         (mono_band_tag),
+    .mono_band_tag_pair    (mono_band_tag_pair),
+    .mono_pair_age         (mono_pair_age),
     .mono_pair_band        (mono_pair_band),
     .mono_pair_free        (mono_pair_free),
     .mono_pair_held        (mono_pair_held),
     .color_frame_count     (color_frame_count),
+    .color_frame_start     (color_frame_start),
     .color_band_count      (color_band_count),
     .color_band_end_queued (color_band_end_queued),
     .color_band_full       (color_band_full),
     .color_band_full_pair  (color_band_full_pair),
-    .color_pair_frame      (color_pair_frame),
+    .color_band_tag        (color_band_tag),
+    .color_band_tag_pair   (color_band_tag_pair),
+    .color_pair_age        (color_pair_age),
     .color_pair_band       (color_pair_band),
     .color_pair_config     (color_pair_config),
     .color_pair_free       (color_pair_free),
