@@ -115,7 +115,7 @@ camera completed is discarded, and the unpaired-band status bit is set. The
 output is therefore, in order, every band whose tag both cameras completed.
 
 A complete band is discarded as soon as the other camera has started a later
-frame or completed a later band. The status bit is recorded 4 ``core_clk``
+frame or completed a later band. The status bit is recorded 3 ``core_clk``
 edges after the edge that accepts the other camera's TUSER of the later
 frame, or 5 edges after the edge that accepts the last pixel of the band or
 of the other camera's later band (6 when W mod 10 = 2), whichever is later.
