@@ -79,11 +79,12 @@ run                 drives                                                      
 ``axil``            register reads and writes only, and short streams that set the   see below
                     status bits
 ``frames_ahead``    the ``arith`` case with color a frame and a half behind, then    mono waits at its third start of frame; TREADY low from the
-                    the seven directed segments of case ``frames_ahead`` after       beat after a start of frame two frames ahead, and high again
+                    the eight directed segments of case ``frames_ahead`` after       beat after a start of frame two frames ahead, and high again
                     core resets: starts of frame in consecutive cycles, bands that   in the third cycle after the other camera's start of frame;
                     can never be paired with either camera ahead, 15 and 31 frames   UNPAIRED recorded by the stated edge and within 8 x W cycles
-                    without output, starts of frame up to two cycles apart, then     of a band becoming unpairable; no stall of both inputs;
-                    the five segments of case ``held_output``                        output and STATUS exact
+                    without output, starts of frame up to two cycles apart, a band   of a band becoming unpairable; no stall of both inputs;
+                    left without a partner by a later start of frame, then the five  output and STATUS exact
+                    segments of case ``held_output``
 ==================  ===============================================================  ==============================================================
 
 The ``axil`` run checks every register's reset value and read-back, byte
@@ -116,44 +117,56 @@ Registers: a read at a ``reg_clk`` edge returns the events recorded before
 that edge. STATUS is read at every second ``reg_clk`` edge, and one read falls
 on the first ``reg_clk`` edge after the stated edge and must return the bit.
 When the stated edge is itself a ``reg_clk`` edge, that read comes one edge
-later, and a delay of one edge goes unseen. The bound is checked only when
-each watched beat is followed by a cycle with TREADY high, since the stated
-edge assumes beats that go straight to the head of their inputs. The three
-directed bands without a partner meet no other match or discard near the
-decision.
+later, and a delay of one edge goes unseen. A read that can no longer be
+placed at the first ``reg_clk`` edge after the stated edge fails the run. The
+bound is checked only when each watched beat is followed by a cycle with
+TREADY high, since the stated edge assumes beats that go straight to the head
+of their inputs. The four directed bands without a partner meet no other
+match or discard near the decision. In segments 2 to 4 the band's last pixel
+is the later event. In segment 7 it is the other camera's start of frame,
+which the bench takes once at an odd and once at an even edge, so that one
+of the two runs reads at the edge after the stated one.
 
 Held output
 -----------
 
-Band tags carry the frame number in 4 bits. The segments of case
-``held_output`` check that a band whose last word waits for its bank pair is
-still paired by its own frame after both cameras have passed up to 16 frames
-without a band. Both inputs are offered a beat in every cycle, and TREADY
-follows each segment's hold-off schedule. In segments 0 to 3, TREADY falls
-after 27 beats, in line 3 of band 0, when the output fetch stands at line 7.
-Color then writes its band 2 of frame 0 up to the last two words and goes on
-to the short frames. A hold-off from 23 to 30 beats gives the same at both
-ranges. One of 22 or fewer stops both inputs for good, and one of 31 or more
-lets the fetch end first, so the band is discarded at once. TREADY rises when both
-cameras have taken the start of the last frame. The bench fails a segment
-whose output never reaches the hold-off or whose inputs stop before it ends.
+The segments of case ``held_output`` check that a band whose last word waits
+for its bank pair is still paired by its own frame after both cameras have
+passed up to 16 frames without a band. Both inputs are offered a beat in every
+cycle, and TREADY follows each segment's hold-off schedule. In segments 0 to
+3, TREADY falls after 27 beats, in line 3 of band 0, when the output fetch
+stands at line 7, and rises when both cameras have taken the start of the last
+frame. Color writes its band 2 of frame 0 up to the last two words and goes on
+to the short frames. The bench fails a segment whose output never reaches the
+hold-off or whose inputs stop before it ends.
 
-A mono band cannot wait in this way within one stripe width. The output
-reads mono at least 13 words behind the fetch position, and the mono queue
-holds 7 words, so mono stops inside the band until the fetch ends. With both
-cameras sending band 2 of frame 0, a hold-off of 30 beats or fewer stopped
-both inputs, and one from 31 to 64 let band 2 be matched before the short
-frames. Segment
-4 therefore lets both cameras complete band 1 of a W = 136 frame while the
-output of a W = 640 band is fetched, which outlasts 15 short frames without
-any hold-off. That band must be output without TUSER.
+A hold-off from 23 to 30 beats gives the same at both ranges. One of 22 or
+fewer stops both inputs, so TREADY never rises, and one of 31 or more lets the
+fetch end first, so the band is discarded at once.
+
+A mono band cannot wait in this way within one stripe width. A mono word of a
+held pair is written only once the output fetch is 13 words past it, and the
+mono queue holds 7 words, so mono stops in line 7 of the band until the fetch
+ends. With both cameras sending band 2 of frame 0, a hold-off of 30 beats or
+fewer stopped both inputs, and one from 31 to 64 let band 2 be matched before
+the short frames. Segment 4 therefore lets both cameras complete band 1 of a
+W = 136 frame while the output of a W = 640 band is fetched, which outlasts 15
+short frames without any hold-off. That band must be output without TUSER.
+
+The RTL before commit ``cb15498`` tagged bands with a 4-bit frame number and
+fails this part at both ranges. In segments 0 and 1 both inputs stop for good
+once TREADY rises. In segment 2 the first band of the last frame is mono
+band 2 paired with color's band 2 of frame 0, with TUSER. In segment 4 band 1
+of the W = 136 frame carries TUSER and the first band of the last frame has
+none. Segment 3 passes.
 
 Results
 -------
 
-All twelve runs pass on the current RTL, with DISPARITY_RANGE = 96. Together
-they take about 7 s of processor time, and ``make bench`` takes 2 min with
-two Verilator jobs.
+All twelve runs pass on the RTL of commit ``cb15498``, with DISPARITY_RANGE =
+96, and the eleven runs of ``make bench-128`` pass at 128. Together the twelve
+runs take about 7.4 s of processor time, and ``make bench`` takes 2 min with
+four Verilator jobs.
 
 ==================  ==============  =======  ============  =============
 run                 beats checked   cycles   mono stalls   color stalls
@@ -169,7 +182,7 @@ run                 beats checked   cycles   mono stalls   color stalls
 ``sof_midband``     704             17,336   742           249
 ``arith``           45,184          73,934   0             0
 ``axil``            0               2,436    0             0
-``frames_ahead``    47,168          135,732  5,833         3,852
+``frames_ahead``    57,152          217,658  17,234        10,902
 ==================  ==============  =======  ============  =============
 
 ``workload`` gives ``FIGURE pixels_per_cycle 1.0000``. The width change stall
@@ -182,12 +195,15 @@ third cycle after the other camera's start of frame, 7 of them in the
 ``arith`` part and the first six directed segments and 10 in segment 6. With
 the release cycle set to 2 in a copy of the bench, the check failed in the
 ``arith`` part, in segments 0 to 3 and at each offset of segment 6 that
-stalls. UNPAIRED is read set 4 to 7 edges after a band becomes unpairable.
-The first version of the UNPAIRED check took the bounds one edge shorter (3
-after the TUSER, 4 after the last pixel), and failed in segments 2, 3 and 4:
-the sequencer's discard flag rises at that edge, and the event is recorded
-one edge later, where STATUS reads it. The specification now counts to the
-record. In segment 6 the lead camera's TREADY is low for two cycles after a
+stalls. UNPAIRED is recorded 3 to 7 edges after a band becomes unpairable in
+segments 2 to 4 and by the third edge after the TUSER in segment 7. The
+first version of the check took the bound after the last pixel one edge
+shorter (4) and failed in segments 2, 3 and 4, because the sequencer's
+discard flag rises at that edge and the event is recorded one edge later,
+where STATUS reads it. Before segment 7, the last pixel decided every
+watched band, so the bound after the TUSER was never tried. With that bound
+set to 2 in a copy of the bench, segment 7 fails at the read after its even
+TUSER edge. In segment 6 the lead camera's TREADY is low for two cycles after a
 start of frame taken at the same edge as the other camera's, and for one
 cycle after one taken an edge after it. The second case is the one-cycle stall that
 the specification, section Stalls, states for a start of frame that does not

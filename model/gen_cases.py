@@ -675,8 +675,16 @@ def frames_ahead(noise):
         close.add(frame(136, threshold, gain, offset, disparity))
 
     segments.append(close)
+
+    # mono completes a band of frame 1 that color leaves after five pixels, before color's next start of frame
+    late = Segment()
+    late.add(frame(136, 16, 1024, 0, 40))
+    late.add(frame(136, 22, 1060, 4, 20), None, 5)
+    late.add(frame(136, 12, 990, -8, 60))
+    segments.append(late)
+
     status = [drops, drops, dpe.UNPAIRED | dpe.COLOR_SOF_DROP, dpe.UNPAIRED | dpe.MONO_SOF_DROP,
-              dpe.UNPAIRED | dpe.COLOR_SOF_DROP, drops, drops]
+              dpe.UNPAIRED | dpe.COLOR_SOF_DROP, drops, drops, dpe.UNPAIRED | dpe.COLOR_SOF_DROP]
     return Case("frames_ahead", segments, status=status)
 
 

@@ -277,9 +277,12 @@ task automatic time_unpaired(longint aligned_edge, longint limit, longint bound_
   set_edge = 0;
   axil_claim();
 
-  // first read on the grid of the aligned edge
-  reg_step();
+  // first read on the grid of the aligned edge, which must still lie ahead
+  if (reg_clk) @(negedge core_clk);
   next_edge = 2 * (reg_cycle + 1) - 1;
+  if (next_edge > aligned_edge)
+    fail($sformatf("segment %0d: the first STATUS read can come at edge %0d, after edge %0d that it must time",
+                   segment, next_edge, aligned_edge));
   while ((aligned_edge - next_edge) % 4 != 0) begin
     reg_step();
     next_edge = 2 * (reg_cycle + 1) - 1;
@@ -419,6 +422,33 @@ task automatic run_idle_color();
   finish_directed();
 endtask
 
+// Mono completes band 0 of frame 1, of which color has sent five pixels.
+// Color's next start of frame is offered once frame 0 is output, so it is
+// the later of the two events that leave the band without a partner. It is
+// taken at an edge of the given parity. STATUS reads fall on reg_clk edges,
+// the odd ones, so each parity times a bound of the other parity exactly.
+task automatic run_late_start(int parity);
+  int width = int'(frame_value(1, 0));
+  beat_limit[0] = sof_beat(0, 2) - 1;
+  beat_limit[1] = sof_beat(1, 2) - 1;
+  watch_unpaired(0, sof_beat(0, 2) - 1, sof_beat(1, 2), width);
+  start_segment(0, 0);
+  wait_taken(0, beat_limit[0], 4000);
+  wait_taken(1, beat_limit[1], 4000);
+  while (out_count < 8 * (int'(frame_value(0, 0)) - 128)) @(negedge core_clk);
+  repeat (16) @(negedge core_clk);
+  if (core_cycle % 2 != parity) @(negedge core_clk);
+
+  // offered at the next edge, taken at the one after
+  beat_limit[1] = MAX_BEATS;
+  check_unpaired_time(0);
+  if (watch_edge[1] % 2 != parity)
+    fail($sformatf("segment %0d: color start of frame taken at edge %0d, wanted one of parity %0d",
+                   segment, watch_edge[1], parity));
+  beat_limit[0] = MAX_BEATS;
+  finish_directed();
+endtask
+
 // Mono offers its start of frame mono_frame and color its start of frame
 // color_frame, color the given cycles later (earlier when negative), both
 // from an idle input. Each camera then sends the rest of that frame.
@@ -487,7 +517,7 @@ endtask
 task automatic frames_ahead_directed(int first);
   case_dir = "tests/cases/frames_ahead";
   early_config = 1'b1;
-  for (int k = first; k < 7; k++) begin
+  for (int k = first; k < 8; k++) begin
     core_reset_pulse(4);
     if (!load_segment(k)) begin
       fail($sformatf("frames_ahead needs segment %0d in %s", k, case_dir));
@@ -500,6 +530,12 @@ task automatic frames_ahead_directed(int first);
       3: run_unpairable(1);
       4: run_idle_color();
       6: run_close_starts();
+      7: begin
+        run_late_start(1);
+        core_reset_pulse(4);
+        void'(load_segment(k));
+        run_late_start(0);
+      end
       default: begin
         start_segment(0, 0);
         finish_directed();
