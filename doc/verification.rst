@@ -259,7 +259,11 @@ noise on the stream sideband while TVALID is low. The score is then 28 of 30
 over all modules and 19 of 20 in control logic (whole sign-off of run r08,
 the same on runs r15, r16 and r17, and on the mended RTL with the directed
 ``frames_ahead`` segments, ``make signoff-function`` at commit ``cda07da``),
-and 27 of 30 with two other draws (seeds 3 and 7, commit ``6acce9e``).
+and 27 of 30 with two other draws (seeds 3 and 7, commit ``6acce9e``). On
+the RTL with the band tag mend (commit ``cb15498``) and the ``held_output``
+segments, the default draw gives 27 of 30 and 19 of 20. Its new survivor
+holds bit 1 of a mono pair's age at 0 in the sequencer's tag compare,
+which no run makes matter.
 
 The remaining survivors of the default draw cannot be caught in a zero-delay
 simulation of the RTL:
