@@ -12,7 +12,8 @@ A second reading of the plan added R12 to R16. Each was turned into a directed
 test or an assertion and run on the design as it stands. R17 was found by the
 first placement run. R18 to R22 came from reading the signed-off run r10, its
 records and its stage scripts, and R23 to R26 from the closure runs r12,
-r13 and r14, and R27 from the release run r16.
+r13 and r14, R27 from the release run r16, and R28 from simulating the RTL
+against the specification with the output held off.
 
 Faults and fixes
 ----------------
@@ -341,3 +342,27 @@ Faults and fixes
        r15's views, and its views are committed. A second detailed
        route from r17's global-route database at the same 12 threads
        wrote the same database byte for byte
+   * - R28
+     - Frame f: mono completes bands 0 and 1, color bands 0, 1 and 2, with
+       W = 136. The output is held off after 24 beats of band 0, and both
+       cameras send 15 frames of one pixel, then a frame of three bands.
+       Color's band 2 of frame f waits for its bank pair and completes with
+       the 4-bit frame number of f, which the sequencer reads as that of
+       the new frame. It is paired with mono's new band 2 and output with
+       TUSER. With 7 or 11 short frames it reads as newer, and both inputs
+       stop until a core reset.
+     - high
+     - Each writer keeps, per bank pair, the number of frames its camera
+       started since the band was tagged, saturating at 3. The cameras'
+       counts never differ by more than one frame, so the order of a new
+       band against every stored band of the other camera is exact when it
+       is tagged, and the sequencer keeps it. Each color pair keeps whether
+       its band is of the last matched band's frame, for TUSER.
+     - the ``held_output`` segments of bench run ``frames_ahead`` (7, 11,
+       15 and 16 short frames during an output hold-off, and a band that
+       both cameras complete behind a long output fetch). A reading of the change
+       with a directed bench against the reference model (output holds of
+       up to 90,000 cycles, 2 to 22 short frames, core resets in
+       mid-traffic, tags at the same edge as matches and starts of frame)
+       found no fault. A tag at the same edge as the end of an output fetch
+       was argued, not simulated
