@@ -23,9 +23,11 @@ a commit with these views.
 
 The RTL has since been mended for five faults found by simulation against
 the specification, and the constraints carry 40 ps of pin phase error
-between the clocks. Run r19 lays out the mended RTL and is signed off
-(run record r19). Release 1.0 is to be made from a commit with r19's
-views, by a release run that rebuilds them.
+between the clocks. Run r19 lays out that RTL and is signed off (run
+record r19). A sixth mend followed (commit ``cb15498``: band tags that
+were compared as 4-bit frame numbers after an output hold-off), so
+release 1.0 is to be made from a commit with the views of a signed-off
+layout of the current RTL, by a release run that rebuilds them.
 
 Views of run r19
 ----------------
@@ -122,7 +124,6 @@ project's own checks, apart from the starting utilization, which
 - A start of frame accepted at the edge after the other camera's start of
   frame sees TREADY low for one cycle although it does not put its camera
   two frames ahead (specification, Stalls).
-- Band tags carry the frame number in 4 bits (README, Open items).
 - OpenROAD's ``repair_timing -setup`` crashed in the ECO on routed
   databases whenever it had work (design review R26). The ECO repairs
   setup with its own threshold-voltage swaps, and the crash is not

@@ -12,20 +12,20 @@ eight 256x128 SRAMs and a disparity range of 96.
 Layout of run r19 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
-**Status: the mended RTL is signed off on run r19 (`SIGNOFF PASS`, 30
-checks); release 1.0 not made.** The RTL carries the mends of five faults found by
+**Status: the RTL of commit `cb15498` is not yet laid out and signed off;
+release 1.0 not made.** The RTL carries the mends of six faults found by
 simulation against the specification (the start-of-frame hold, bands that
-can never be paired, the output TUSER after 16 frames without output, and
-the matcher's word limit after power-up), and the constraints carry 40 ps
-of pin phase error between the two clocks as inter-clock uncertainty. Run
-r18 laid them out through global route. Run r19 routed r18's global-route
-database again, with the router stopped after iteration 8, and took its
-last 5 markers to sign-off: all lie on root nets of the mono reader's gated
-pair clocks, whose non-default rule asks for double spacing, and the
-sign-off's DRC, routing and LVS checks pass on the GDS. Then the ECO,
-finishing, the views, `make views-commit`, `signoff run ... --record`
-against the committed views, and every own check ran in one clone (run
-record r19).
+can never be paired, the output TUSER after 16 frames without output, the
+matcher's word limit after power-up, and band tags that were compared as
+4-bit frame numbers after an output hold-off), and the constraints carry
+40 ps of pin phase error between the two clocks as inter-clock
+uncertainty. Run r19 is the signed-off layout of the RTL before the band
+tag mend (`SIGNOFF PASS`, 30 checks; run record r19). Its route stopped
+after iteration 8 and took its last 5 markers to sign-off: all lie on root
+nets of the mono reader's gated pair clocks, whose non-default rule asks
+for double spacing, and the sign-off's DRC, routing and LVS checks pass on
+the GDS. Run r20 lays out the current RTL with the same flow. The layout
+figures below are r19's.
 
 Run r15 (commit `117ef3e`) is the last signed-off layout of the RTL before
 the mends. The design is one level, so its own timing is its flat timing.
@@ -49,7 +49,7 @@ r10, the earlier signed-off run).
 Runs r12 to r14 of this flow failed; each record gives its cause and the
 fix that followed.
 
-The outline was fixed at RTL freeze (commit `e138b9c`); the RTL was last changed at commit `5467c04`. The outline and measured areas are
+The outline was fixed at RTL freeze (commit `e138b9c`); the RTL was last changed at commit `cb15498`. The outline and measured areas are
 in the specification, section RTL freeze. The outline is also a goal of the
 limits (die area at most 45,426 um2; r19's die is 45,425.2 um2), and the
 floorplan takes it as fixed.
@@ -206,10 +206,5 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   after the pins do. A start of frame accepted at the next edge after the
   other camera's, which does not put its camera two frames ahead, still
   sees TREADY low for one cycle (specification, Stalls). The bench showed
-  it in `frames_ahead` segment 6; the RTL is unchanged, and the bench has no
+  it in `frames_ahead` segment 6; the RTL keeps it, and the bench has no
   check that TREADY is high outside the listed stalls.
-- Band tags carry the frame number in 4 bits. A band whose last word waits
-  for its bank pair, with the output held off, while both cameras pass 16
-  or more frames without completing a band, could be paired with the other
-  camera's band of a frame 16 later. This was found by reading the RTL and
-  is not tested.
