@@ -720,8 +720,23 @@ def held_output(noise):
     segment.add(frame([55, 70]))
     segments.append(segment)
 
+    # mono band of frame 1 and color band of frame 3, both behind wide band 0
+    # The output is held in line 7 of wide band 0 until both cameras take the start of frame 5, so both
+    # last words wait for pair 0. Mono waits at that start in frame 4, so color's band is tagged with the
+    # mono band 3 frames old and mono one frame ahead. Both are written in the same cycle, and the frame order
+    # set at color's tag must discard mono. An age of 3 read as 1 would put them in one frame and pair them.
+    segment = Segment(hold=(7 * (wide.width - dpe.MARGIN) + 200, 6))
+    segment.add(frame([30, 45], wide))
+    segment.add(frame([35]), None, 1)
+    short_frames(segment, 1)
+    segment.add(frame([50]), 1, None)
+    short_frames(segment, 1)
+    segment.add(frame([65]))
+    segments.append(segment)
+
     drops = dpe.MONO_SOF_DROP | dpe.COLOR_SOF_DROP
-    return Case("held_output", segments, status=[drops | dpe.UNPAIRED] * 4 + [drops], same_at=(128,))
+    status = [drops | dpe.UNPAIRED] * 4 + [drops, drops | dpe.UNPAIRED]
+    return Case("held_output", segments, status=status, same_at=(128,))
 
 
 # Winning disparities of the targets. Every lane wins in the exact frames, and every lane sits
