@@ -358,9 +358,12 @@ Faults and fixes
        band against every stored band of the other camera is exact when it
        is tagged, and the sequencer keeps it. Each color pair keeps whether
        its band is of the last matched band's frame, for TUSER.
-     - the ``held_output`` segments of bench run ``frames_ahead`` (7, 11,
-       15 and 16 short frames during an output hold-off, and a band that
-       both cameras complete behind a long output fetch). A reading of the change
+     - the ``held_output`` segments of bench run ``frames_ahead`` (segments
+       0 to 3 with 7, 11, 15 and 16 short frames during an output hold-off,
+       segment 4 with a band that both cameras complete behind a long output
+       fetch, and segment 5 with a color band tagged while a mono band two
+       frames older waits for the same bank pair, its age 3 with mono one
+       frame ahead). A reading of the change
        with a directed bench against the reference model (output holds of
        up to 90,000 cycles, 2 to 22 short frames, core resets in
        mid-traffic, tags at the same edge as matches and starts of frame)

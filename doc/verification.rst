@@ -83,7 +83,7 @@ run                 drives                                                      
                     core resets: starts of frame in consecutive cycles, bands that   in the third cycle after the other camera's start of frame;
                     can never be paired with either camera ahead, 15 and 31 frames   UNPAIRED recorded by the stated edge and within 8 x W cycles
                     without output, starts of frame up to two cycles apart, a band   of a band becoming unpairable; no stall of both inputs;
-                    left without a partner by a later start of frame, then the five  output and STATUS exact
+                    left without a partner by a later start of frame, then the six   output and STATUS exact
                     segments of case ``held_output``
 ==================  ===============================================================  ==============================================================
 
@@ -153,20 +153,46 @@ the short frames. Segment 4 therefore lets both cameras complete band 1 of a
 W = 136 frame while the output of a W = 640 band is fetched, which outlasts 15
 short frames without any hold-off. That band must be output without TUSER.
 
+Segment 5 checks the frame order that the sequencer takes when a band is
+tagged. For every mono pair against every color pair it keeps whether the two
+bands are of one frame and which is older, computed from the ages when the
+later band is tagged. Both cameras send a W = 640 frame of two bands, and
+TREADY falls after 3,784 beats, in line 7 of band 0, and rises when both
+cameras have taken six starts of frame. Mono completes band 0 of frame 1 and
+color band 0 of frame 3, and both last words wait for pair 0. Mono waits at
+its start of frame 5, so color's band is tagged with mono one frame ahead and
+the mono band's age at 3. Both bands are written in the same cycle, and
+neither may be matched. With bit 1 of mono pair 0's age held at 0 in the
+compare against color pair 0, the two bands are taken for one frame, paired
+and output with TUSER, and the run fails at output beat 8,192 at both ranges.
+A first version of the segment waited behind band 1, in pair 1 of both
+cameras, and passed with that change.
+
+A mono age of 2 at such a tag is not reached. It needs mono level with color
+when color's band is tagged, and mono takes its next start of frame at once
+unless its input stops. If it stops, the hold-off ends with the later of the
+two cameras' starts of that frame, and the fetch then frees the pair within
+one output line. Color takes its start no earlier than mono's start of the
+frame before, and mono sends at most a few words between the two, because its
+queue stops behind the waiting last word. Color's band then takes 1,088
+beats, so the mono band is written and discarded before color's tag. This is
+argued, not simulated.
+
 The RTL before commit ``cb15498`` tagged bands with a 4-bit frame number and
 fails this part at both ranges. In segments 0 and 1 both inputs stop for good
 once TREADY rises. In segment 2 the first band of the last frame is mono
 band 2 paired with color's band 2 of frame 0, with TUSER. In segment 4 band 1
 of the W = 136 frame carries TUSER and the first band of the last frame has
-none. Segment 3 passes.
+none. Segment 3 passes. Segment 5 was not run on that RTL.
 
 Results
 -------
 
-All twelve runs pass on the RTL of commit ``cb15498``, with DISPARITY_RANGE =
-96, and the eleven runs of ``make bench-128`` pass at 128. Together the twelve
-runs take about 7.4 s of processor time, and ``make bench`` takes 2 min with
-four Verilator jobs.
+All twelve runs pass on the RTL of commit ``cb15498`` with the cases of commit
+``1b4c459``, at DISPARITY_RANGE = 96, and the eleven runs of ``make
+bench-128`` pass at 128. Together the twelve runs take 6 to 8 s of processor
+time, depending on the load of the machine, and ``make bench`` takes 2 min
+with four Verilator jobs.
 
 ==================  ==============  =======  ============  =============
 run                 beats checked   cycles   mono stalls   color stalls
@@ -182,7 +208,7 @@ run                 beats checked   cycles   mono stalls   color stalls
 ``sof_midband``     704             17,336   742           249
 ``arith``           45,184          73,934   0             0
 ``axil``            0               2,436    0             0
-``frames_ahead``    57,152          217,658  17,234        10,902
+``frames_ahead``    65,408          244,482  23,852        17,513
 ==================  ==============  =======  ============  =============
 
 ``workload`` gives ``FIGURE pixels_per_cycle 1.0000``. The width change stall
@@ -260,10 +286,10 @@ over all modules and 19 of 20 in control logic (whole sign-off of run r08,
 the same on runs r15, r16 and r17, and on the mended RTL with the directed
 ``frames_ahead`` segments, ``make signoff-function`` at commit ``cda07da``),
 and 27 of 30 with two other draws (seeds 3 and 7, commit ``6acce9e``). On
-the RTL with the band tag mend (commit ``cb15498``) and the ``held_output``
-segments, the default draw gives 27 of 30 and 19 of 20. Its new survivor
-holds bit 1 of a mono pair's age at 0 in the sequencer's tag compare,
-which no run makes matter.
+the RTL with the band tag mend (commit ``cb15498``) and ``held_output``
+segments 0 to 4, the default draw gave 27 of 30 and 19 of 20. With segment 5,
+``make signoff-function`` at commit ``1b4c459`` gives 28 of 30 over all
+modules and 19 of 20 in control logic.
 
 The remaining survivors of the default draw cannot be caught in a zero-delay
 simulation of the RTL:
