@@ -165,8 +165,8 @@ the mono band's age at 3. Both bands are written in the same cycle, and
 neither may be matched. With bit 1 of mono pair 0's age held at 0 in the
 compare against color pair 0, the two bands are taken for one frame, paired
 and output with TUSER, and the run fails at output beat 8,192 at both ranges.
-A first version of the segment waited behind band 1, in pair 1 of both
-cameras, and passed with that change.
+The segment covers mono pair 0 against color pair 0 alone, where the drawn
+mutant lies. The same bit in the other three compares is not covered.
 
 A mono age of 2 at such a tag is not reached. It needs mono level with color
 when color's band is tagged, and mono takes its next start of frame at once
