@@ -20,3 +20,4 @@ r16,7c06cbc,make signoff from a clean checkout of the first release commit (r15'
 r17,c890398,make signoff from a clean checkout of the fixed flow (port hold buffers in pin-name order; address randomization off),+6.0,0,+5.3,0,0,14079,"SIGNOFF FAIL on rebuilt alone, against r15's committed views, as expected; 29 passed; own checks all pass; stages through global route byte-identical to two earlier runs of the fixed flow and to one with address randomization on; core_clk skew 37.1 ps SS; ECO 6 cells to RVT; route 8051 s, 24.6 GB at 12 threads; its views committed and signoff --only rebuilt passes on its build; IR 2.48% and power 93.2 mW (estimates)"
 r18,a01d750 then b4b9310,"detailed route, eleventh iteration (stopped with the session)",0.0 (global route),0,+7.8 (global route),0,not run (5 router violations left),13741,"mended RTL and 40 ps inter-clock uncertainty; first global route left core_clk skew 79.4 ps SS (two registers on nets of the tree), route stopped; routed balance fixed (b4b9310), global route again: skew 34.5 ps SS / 28.0 FF, no overflow; route violations 24689/3894/2679/281/99/42/25/7/5/5, 5 M3/M4 spacing violations left after 3 h 25 min; starting utilization 54.7% (open); no sign-off"
 r19,f98ef6f then 65bb982 and 598f713 (views),"make views, views-commit, signoff --record and own checks in one clone, from r18's global route",+5.2,0,+4.2,0,0,13741,"SIGNOFF PASS, 30 passed; route stopped after iteration 8 (13434 s, 24.2 GB at 12 threads) with 5 markers on double-spaced pair clock root nets, taken to sign-off (DRC, routing, LVS pass); a reroute of their nets by the wire ECO left 45 and was dropped; core_clk skew 40.3 ps SS / 32.2 FF; ECO 35 cells to another threshold voltage; phase error allowed 56.1 ps early, 58.1 late; own checks pass, utilization open; IR 2.46% and power 92.4 mW (estimates)"
+r20,72b6bbf,"make views, views-commit, signoff --record and own checks from a fresh clone with an empty build folder",+10.7,0,+2.9,0,0,13758,"SIGNOFF PASS, 30 passed, on the RTL with the band tag mend (cb15498); route ended with no marker after iteration 8 (9476 s, 24.2 GB at 12 threads); core_clk skew 47.2 ps SS / 29.3 FF, over the 40 ps aim, within the 50 ps limit; ECO 37 cells to another threshold voltage; phase error allowed 51.9 ps early, 58.3 late; own checks pass, utilization open; IR 2.47% and power 92.3 mW (estimates)"
