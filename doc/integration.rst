@@ -48,7 +48,7 @@ synthesis and placement but different routes gave timing models that
 differ by up to 5.3 ps at SS and 2.9 ps at FF (r15 and r16) and by up to
 8.3 ps at SS and 7.1 ps at FF (r15 and r17, the setup constraint of
 ``s_color_tdata[4]``) on the port constraints, so a figure of the models
-carries a few ps of the route. The committed models are r19's. The GDS
+carries a few ps of the route. The committed models are r20's. The GDS
 and the SPEF are copies of ``final.gds`` and ``final.spef`` and keep the time at which
 the finishing stages wrote them, so a rerun of those stages changes their
 checksums.
@@ -106,18 +106,18 @@ two clocks is timed as a synchronous path. Inside, each clock has its own
 tree, and both are built to one mean insertion delay. The timing models
 include the insertion in their port arcs, so the parent times the block
 with propagated clocks and needs no latency of its own for it. On the
-signed-off layout (run r19) the mean insertion is:
+signed-off layout (run r20) the mean insertion is:
 
 ==============  ==============  ==============
 clock           SS              FF
 ==============  ==============  ==============
-``core_clk``    391.6 ps        240.7 ps
-``reg_clk``     404.7 ps        236.2 ps
+``core_clk``    398.9 ps        245.9 ps
+``reg_clk``     403.9 ps        235.8 ps
 ==============  ==============  ==============
 
-So ``reg_clk`` reaches its registers 13.1 ps after ``core_clk`` at SS and
-4.5 ps before it at FF, with both pins driven in phase. ``core_clk`` has
-40.3 ps of register skew at SS and 32.2 ps at FF, ``reg_clk`` 2.1 ps.
+So ``reg_clk`` reaches its registers 5.0 ps after ``core_clk`` at SS and
+10.1 ps before it at FF, with both pins driven in phase. ``core_clk`` has
+47.2 ps of register skew at SS and 29.3 ps at FF, ``reg_clk`` 1.8 ps.
 
 Phase error at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,33 +134,33 @@ Hold repair meets its 10 ps margin on these short paths and no more, which
 would leave the parent almost no phase error. The block's SDC therefore
 carries 40 ps of phase error between the clocks as inter-clock uncertainty
 (48 ps hold and 65 ps setup, the clocks' own 8 and 25 ps plus 40 ps), and
-run r19 is signed off with it. ``reg_clk`` may therefore arrive up to 40 ps
+run r20 is signed off with it. ``reg_clk`` may therefore arrive up to 40 ps
 early or late at its pin against ``core_clk``.
 
 ``make report-clock-phase`` times these paths on the final database with
 its SPEF, at SS and FF in separate OpenROAD sessions with propagated
 clocks, adds the inter-clock uncertainty above the clocks' own back to the
 slack, and writes the worst paths and the phase error that each direction
-allows to ``build/flow/reports/final.clock_phase``. On run r19:
+allows to ``build/flow/reports/final.clock_phase``. On run r20:
 
 ======  ====================  =====  =========  ========  =========
 corner  paths                 check  endpoints  slack     allows
 ======  ====================  =====  =========  ========  =========
-SS      reg_clk to core_clk   setup  83         378.9 ps  418.9 ps
-SS      reg_clk to core_clk   hold   83         105.4 ps  145.4 ps
-SS      core_clk to reg_clk   setup  11         397.2 ps  437.2 ps
-SS      core_clk to reg_clk   hold   11         59.5 ps   99.5 ps
-FF      reg_clk to core_clk   setup  83         576.5 ps  616.5 ps
-FF      reg_clk to core_clk   hold   83         16.1 ps   56.1 ps
-FF      core_clk to reg_clk   setup  11         556.0 ps  596.0 ps
-FF      core_clk to reg_clk   hold   11         18.1 ps   58.1 ps
+SS      reg_clk to core_clk   setup  83         377.8 ps  417.8 ps
+SS      reg_clk to core_clk   hold   83         91.1 ps   131.1 ps
+SS      core_clk to reg_clk   setup  11         401.5 ps  441.5 ps
+SS      core_clk to reg_clk   hold   11         67.8 ps   107.8 ps
+FF      reg_clk to core_clk   setup  83         574.4 ps  614.4 ps
+FF      reg_clk to core_clk   hold   83         11.9 ps   51.9 ps
+FF      core_clk to reg_clk   setup  11         559.6 ps  599.6 ps
+FF      core_clk to reg_clk   hold   11         18.3 ps   58.3 ps
 ======  ====================  =====  =========  ========  =========
 
 The binding paths are hold at FF: the register values into the per-frame
-capture (``reg_config[9]`` to ``config_even[9]``) when ``reg_clk`` is
-early, and the status hand-over (``pending_q[4]`` to ``status_q[4]``) when
-it is late. They allow 56.1 ps early and 58.1 ps late, so the 40 ps that
-the block is signed off with leaves about 16 ps in hand.
+capture (``reg_config[22]`` to ``config_odd[22]``) when ``reg_clk`` is
+early, and the status hand-over (``status_clear_q`` to ``status_q[5]``)
+when it is late. They allow 51.9 ps early and 58.3 ps late, so the 40 ps
+that the block is signed off with leaves about 12 ps in hand.
 
 Port budgets
 ------------
@@ -228,9 +228,9 @@ latch.
 Power
 -----
 
-The workload run draws 92.4 mW at TT (estimate, run r19). With 3.5 mW for
-each SRAM, the worst static IR drop inside the block is 2.46% of the supply
-on VDD and 2.44% on VSS (estimate, run r19). The drop of the parent's grid
+The workload run draws 92.3 mW at TT (estimate, run r20). With 3.5 mW for
+each SRAM, the worst static IR drop inside the block is 2.47% of the supply
+on VDD and 2.36% on VSS (estimate, run r20). The drop of the parent's grid
 adds to the block's, so the chip's IR budget must leave the block that
 share, and the specification's 3% limit is met only if the parent's
 own drop at the block's M9 stripes stays under the difference.
@@ -244,6 +244,6 @@ SRAM layout into the GDS, where the block holds only references to an empty
 cell of that name, and use the same LEF for its own checks. Paths into and
 out of the SRAMs are timed at SS and FF with the typical SRAM data and a
 10% derate on the SRAM (against 5% on the cells), so their slack is an
-estimate. The SRAM clocks are taken 40.0 to 56.3 ps ahead of their bank
-registers at FF (run r19), for the SRAM model's 50 ps of input hold, and a
+estimate. The SRAM clocks are taken 36.3 to 52.4 ps ahead of their bank
+registers at FF (run r20), for the SRAM model's 50 ps of input hold, and a
 real SRAM with other hold needs this checked again.

@@ -21,18 +21,18 @@ r15's views. Its views are now in ``views/``, and the rebuilt comparison
 passes on its build (run record r17). The release run is to be made from
 a commit with these views.
 
-The RTL has since been mended for five faults found by simulation against
-the specification, and the constraints carry 40 ps of pin phase error
-between the clocks. Run r19 lays out that RTL and is signed off (run
-record r19). A sixth mend followed (commit ``cb15498``: band tags that
-were compared as 4-bit frame numbers after an output hold-off), so
-release 1.0 is to be made from a commit with the views of a signed-off
-layout of the current RTL, by a release run that rebuilds them.
+The RTL has since been mended for six faults found by simulation against
+the specification (the last at commit ``cb15498``), and the constraints
+carry 40 ps of pin phase error between the clocks. Run r20 lays out the
+current RTL from a fresh clone of commit ``72b6bbf`` and is signed off
+(``SIGNOFF PASS`` with 30 checks, every own check passed; run record r20).
+Its views are in ``views/``. Release 1.0 is to be made by a release run
+that rebuilds them.
 
-Views of run r19
+Views of run r20
 ----------------
 
-The views of run r19, from ``make views-manifest`` on its build. Those in
+The views of run r20, from ``make views-manifest`` on its build. Those in
 ``views/`` are committed and compared with the rebuilt ones by the
 sign-off (``[[rebuilt]]``). The others are build products of ``make
 views``.
@@ -40,18 +40,18 @@ views``.
 =========================  ===========  ================================================================  =========
 file                       bytes        SHA-256                                                           in views/
 =========================  ===========  ================================================================  =========
-``func.sdc``               3,593        e3e278ad264433bf32b21e326d063514d271b37ff66c0f655a58f67d792c3632  yes
-``func_views.sdc``         3,523        70f4a113536bce8ae020a65ae565beaee8c641e449e6a915d2bedd8c85a27c33  no
-``ieper_dpe.gds``          128,209,860  82f61405a46a0984defa33204a1a0a21174bcfe90c806d23443c3bad368e2c88  no
-``ieper_dpe.lef``          33,739       f4cac7cef84c72dc5924f32f7ae4a17a4571a5e842f1008195951d11ba5ccbbb  yes
-``ieper_dpe.scan_chains``  905,527      de89b504dc420dada0ec8ebcf8f95a19ea8a7d545012992364144e45550ad0e4  no
-``ieper_dpe.slices``       620,145      38e178d02a9257c117cbed629f2297f23de83298599cae0b26d991841ec2e2a6  yes
-``ieper_dpe.v``            13,118,232   6e1cf96670f9a70da3119cc1d5fbf98375e847cc24ccd61963b044b1a6bbcdd4  no
-``ieper_dpe_FF.lib``       120,674      9f36da00be54fba4a43839fd92b1103c98888d5dfd31f7e6c09255bd4255fadf  yes
-``ieper_dpe_FF.spef``      146,610,338  099d056cd8c1a7fbfff839718a5d039cf894a403c3d2858f0746ea6be23e3832  no
-``ieper_dpe_SS.lib``       120,978      5982332b4d41df057a8df6bebc5b8b67665ca3241ad7bb738f64594aa8055e5d  yes
-``ieper_dpe_SS.spef``      146,610,338  099d056cd8c1a7fbfff839718a5d039cf894a403c3d2858f0746ea6be23e3832  no
-``shift.sdc``              3,131        858582c4400f1fcd611d42250fca9ccaa718c030dd8172a1dbf16c72f79d4fb9  yes
+``func.sdc``               3,593        b8c0bbfea8b53222b76c49b214089487d4520066242ff266ed20e1e8ee6cdc9d  yes
+``func_views.sdc``         3,523        e058cd5b0a99c9d74a8fce0e3ccb3372e8e80aa55787a30bd4c6df4261a4fc67  no
+``ieper_dpe.gds``          128,529,916  d542f305e75634632393791968f8c959df6b125dfddda15da6c28750c4d12713  no
+``ieper_dpe.lef``          33,739       e59213db520516e952a3d44f66a7a989f35cf34aff16ddcf2de6066d8ba6c9a8  yes
+``ieper_dpe.scan_chains``  905,554      ecb39ea7ccb6e0c681cdbedac3f6bfd29ab6d5b2a03231bd049403a435365dba  no
+``ieper_dpe.slices``       620,145      abd050ca570b6fb2d750cbbf47a2c96bc58464252ecea4fa28d48cde77f7799d  yes
+``ieper_dpe.v``            13,125,710   b47c19830da2c6547842c59adbedadc6b08a29216d379eb185fdae2cdc7bbcf7  no
+``ieper_dpe_FF.lib``       120,877      57f1ca3a3039b1eb61a14ed440916df1a9f498bd9eb7d3ae79af59e30d67b6f7  yes
+``ieper_dpe_FF.spef``      146,747,315  9c70c9759f13e79bbba77e2579e2d20b5e9f8eddfd8395fc104c66ffd611ebb9  no
+``ieper_dpe_SS.lib``       121,185      10f00829e9bb2ef3bf3b0f14093c643b1e24bb86d8d1fb31cdce2ce0349c4459  yes
+``ieper_dpe_SS.spef``      146,747,315  9c70c9759f13e79bbba77e2579e2d20b5e9f8eddfd8395fc104c66ffd611ebb9  no
+``shift.sdc``              3,131        4a35c0a341a8d26f4049f50e9437078bc34aa8f08d2e38a24922e992da338c12  yes
 =========================  ===========  ================================================================  =========
 
 The GDS and the SPEF carry the time at which the finishing stages wrote
@@ -62,7 +62,7 @@ at the chip level (integration notes, SRAMs).
 Tools
 -----
 
-Runs r15 to r19 ran with these tools, as installed on the build machine.
+Runs r15 to r20 ran with these tools, as installed on the build machine.
 
 =====================  =============================================
 tool                   version
@@ -84,7 +84,7 @@ ASAP7 platform files   of OpenROAD-flow-scripts, under
 Known limitations
 -----------------
 
-None of the items below is a miss of the sign-off of run r19 or of the
+None of the items below is a miss of the sign-off of run r20 or of the
 project's own checks, apart from the starting utilization, which
 ``make check-floorplan`` prints as open.
 
@@ -112,12 +112,10 @@ project's own checks, apart from the starting utilization, which
 - The sign-off's rebuilt comparison reads Liberty entries within 1% and
   not the header comment, so a stale run name in a Liberty view's first
   line would pass it.
-- The worst SRAM clock advance at FF is 40.0 ps (run r19), 10.0 ps inside
+- The worst SRAM clock advance at FF is 36.3 ps (run r20), 6.3 ps inside
   its 30 to 70 ps band, and rests on the typical-only SRAM model.
-- The router's last 5 markers on run r19 lie on root nets of gated pair
-  clocks whose non-default rule asks for double spacing. They are taken to
-  sign-off, whose DRC passes on the GDS, so the double spacing is not kept
-  at those 5 spots.
+- ``core_clk`` skew is 47.2 ps at SS on run r20, 7.2 ps over the
+  project's aim of 40 ps and inside its limit of 50 ps.
 - The outline fixed at RTL freeze starts at 54.7% utilization with the
   mended RTL, outside the 56% +/- 1 band (pending row
   ``floorplan:utilization``).

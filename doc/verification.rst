@@ -287,7 +287,8 @@ the same on runs r15, r16 and r17, and on the mended RTL with the directed
 ``frames_ahead`` segments, ``make signoff-function`` at commit ``cda07da``),
 and 27 of 30 with two other draws (seeds 3 and 7, commit ``6acce9e``). On
 the RTL with the band tag mend (commit ``cb15498``) and ``held_output``
-segments 0 to 4, the default draw gave 27 of 30 and 19 of 20. With segment 5,
+segments 0 to 4, the default draw gave 27 of 30 and 19 of 20 (also in the
+whole sign-off of run r20). With segment 5,
 ``make signoff-function`` at commit ``1b4c459`` gives 28 of 30 over all
 modules and 19 of 20 in control logic.
 

@@ -52,8 +52,9 @@ Clock skew
 7.2 ps over the project's aim of 40 ps and inside its limit of 50 ps. The
 registers' arrivals were read at SS on the final database with its SPEF.
 The latest, up to 420.5 ps, hang on the leaf nets of the mono reader's gated
-pair clocks (channel 1, slots 4 and 6), whose routes in the crowd above came
-out longer than their global-route estimate. The earliest is the one register
+pair clocks (channel 1, slots 4 and 6) in the crowd above, while the tree's
+mean insertion fell by 23.6 ps from global route. Why these branches moved
+against the rest was not read. The earliest is the one register
 that the routed balance gives a delay buffer of its own (373.3 ps), and then
 the leaves of the north-east trunk branch near x = 135 to 155 um (377 ps
 on). Without that one register the skew is 43.4 ps. No fix was tried.

@@ -7,32 +7,28 @@ and replaces color luma with gain-corrected mono luma wherever the match
 holds. It is one flat hard macro, `ieper_dpe`, in ASAP7 at 1.2 GHz, with
 eight 256x128 SRAMs and a disparity range of 96.
 
-![layout of run r19](runs/img/r19-eco.png)
+![layout of run r20](runs/img/r20-eco.png)
 
-Layout of run r19 before fill: SRAMs grey, lane registers in their slice
+Layout of run r20 before fill: SRAMs grey, lane registers in their slice
 columns orange, other cells blue.
 
-**Status: the RTL of commit `cb15498` is not yet laid out and signed off;
-release 1.0 not made.** The RTL carries the mends of six faults found by
-simulation against the specification (the start-of-frame hold, bands that
-can never be paired, the output TUSER after 16 frames without output, the
-matcher's word limit after power-up, and band tags that were compared as
-4-bit frame numbers after an output hold-off), and the constraints carry
-40 ps of pin phase error between the two clocks as inter-clock
-uncertainty. Run r19 is the signed-off layout of the RTL before the band
-tag mend (`SIGNOFF PASS`, 30 checks; run record r19). Its route stopped
-after iteration 8 and took its last 5 markers to sign-off: all lie on root
-nets of the mono reader's gated pair clocks, whose non-default rule asks
-for double spacing, and the sign-off's DRC, routing and LVS checks pass on
-the GDS. Run r20 lays out the current RTL with the same flow. The layout
-figures below are r19's.
+**Status: signed off on run r20 (`SIGNOFF PASS`, 30 checks; run record
+r20); release 1.0 not made.** The RTL carries the mends of six faults
+found by simulation against the specification (the start-of-frame hold,
+bands that can never be paired, the output TUSER after 16 frames without
+output, the matcher's word limit after power-up, and band tags that were
+compared as 4-bit frame numbers after an output hold-off), and the
+constraints carry 40 ps of pin phase error between the two clocks as
+inter-clock uncertainty. Run r20 lays out the RTL of commit `cb15498`
+from a fresh clone of commit `72b6bbf`. Its route ended with no marker.
+The layout figures below are r20's.
 
 Run r15 (commit `117ef3e`) is the last signed-off layout of the RTL before
 the mends. The design is one level, so its own timing is its flat timing.
 Runs r16 and r17 showed the flow repeating byte for byte through the route
 at a fixed thread count (design review R27; run records r16 and r17); run
 r19's route repeated r18's marker counts iteration for iteration. The
-committed views in `views/` are r19's.
+committed views in `views/` are r20's.
 
 The mended RTL maps about 3% smaller, so the outline fixed at RTL freeze
 starts at 54.7% utilization, outside the 56% +/- 1 band. The outline is
@@ -43,45 +39,45 @@ global-route wires (a register that the tree builder hangs on a net of the
 tree first gets a delay buffer of its own), synthesis without ABC's fanout buffers, hold margins by
 path class (10 ps on register paths, 25 ps on input port paths), a fanout
 limit and slew margin in placement repair, spaced rail vias, and jemalloc
-for the router. It reached 37.4 ps of `core_clk` skew at SS on run r15 and
-40.3 ps on run r19, against 77.2 ps with the tree builder's own tree (run
+for the router. It reached 37.4 ps of `core_clk` skew at SS on run r15,
+40.3 ps on run r19 and 47.2 ps on run r20, against 77.2 ps with the tree builder's own tree (run
 r10, the earlier signed-off run).
 Runs r12 to r14 of this flow failed; each record gives its cause and the
 fix that followed.
 
 The outline was fixed at RTL freeze (commit `e138b9c`); the RTL was last changed at commit `cb15498`. The outline and measured areas are
 in the specification, section RTL freeze. The outline is also a goal of the
-limits (die area at most 45,426 um2; r19's die is 45,425.2 um2), and the
+limits (die area at most 45,426 um2; r20's die is 45,425.2 um2), and the
 floorplan takes it as fixed.
 
 ## Targets and measured results
 
-Layout figures are those of run r19, the signed-off layout of the mended
+Layout figures are those of run r20, the signed-off layout of the current
 RTL, unless another run is named.
 
 | target | measured | run |
 |---|---|---|
-| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +5.2 ps | r19 |
-| register clock phase-aligned with the core clock at the pins | signed off with 40 ps of phase error as inter-clock uncertainty; `make report-clock-phase` allows `reg_clk` 56.1 ps early (FF hold, `reg_clk` to `core_clk`) and 58.1 ps late (FF hold, `core_clk` to `reg_clk`) | r19 |
-| register clock 600 MHz, synchronous to the core clock | timed as a related clock; mean insertion 404.7 ps against core_clk's 391.6 ps at SS, 236.2 against 240.7 ps at FF | r19 |
-| register skew within a clock, project's limit 50 ps (aim 40 ps) | core_clk 40.3 ps at SS, 32.2 ps at FF, 0.3 ps over the aim at SS; reg_clk 2.1 ps (`make check-final`) | r19 |
-| hold at FF, 8 ps uncertainty | sign-off hold WNS +4.2 ps at FF, +14.0 ps at SS, after the threshold-voltage ECO (34 cells to a slower and 1 to a faster threshold voltage) | r19 |
-| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup and hold met at sign-off | r19 |
-| scan shift at 100 MHz | shift mode setup and hold met at sign-off | r19 |
-| full scan, synchronous reset, clock gating | 16 chains of 16,002 flops, 241 clock gates (r01); scan shift simulation (`make scan-sim`) and four-state reset check (`make xprop`) pass on the final database | r19 |
+| core clock 1.2 GHz (833.3 ps) at SS, 5% OCV, 25 ps setup uncertainty | sign-off setup WNS +10.7 ps | r20 |
+| register clock phase-aligned with the core clock at the pins | signed off with 40 ps of phase error as inter-clock uncertainty; `make report-clock-phase` allows `reg_clk` 51.9 ps early (FF hold, `reg_clk` to `core_clk`) and 58.3 ps late (FF hold, `core_clk` to `reg_clk`) | r20 |
+| register clock 600 MHz, synchronous to the core clock | timed as a related clock; mean insertion 403.9 ps against core_clk's 398.9 ps at SS, 235.8 against 245.9 ps at FF | r20 |
+| register skew within a clock, project's limit 50 ps (aim 40 ps) | core_clk 47.2 ps at SS, 29.3 ps at FF, 7.2 ps over the aim at SS; reg_clk 1.8 ps (`make check-final`) | r20 |
+| hold at FF, 8 ps uncertainty | sign-off hold WNS +2.9 ps at FF, +11.5 ps at SS, after the threshold-voltage ECO (31 cells to a slower and 6 to a faster threshold voltage) | r20 |
+| pixel input delay 330 ps, luma output delay 375 ps, AXI4-Lite 830 ps | in `constraints/func.sdc` against the mean clock arrival; setup and hold met at sign-off | r20 |
+| scan shift at 100 MHz | shift mode setup and hold met at sign-off | r20 |
+| full scan, synchronous reset, clock gating | 16 chains of 16,002 flops, 241 clock gates (r01); scan shift simulation (`make scan-sim`) and four-state reset check (`make xprop`) pass on the final database | r20 |
 | 1.5:1 outline, 56% starting utilization | core 255.3 x 170.6 um, fixed at RTL freeze at 56.4% (r07); the mended RTL starts at 54.7%, outside the 56% +/- 1 band, an open item (`make check-floorplan`, pending row `floorplan:utilization`) | r07, r18 |
-| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r19 |
-| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, clocks on M4 to M7, supply pins on M9; the router's last 5 markers, all on clock root nets with a non-default rule, taken to sign-off; DRC, LVS and routing checks pass | r19 |
-| SLVT at most 35% of cells | 220 cells (0.2%) | r19 |
-| static IR drop within 3% per rail | 2.46% on VDD, 2.44% on VSS (estimate, typical-only SRAM model) | r19 |
-| power | 92.4 mW on the workload at TT (estimate, typical-only SRAM model) | r19 |
-| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r19 |
-| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 13 cells (`make check-running-min` on the final database) | r19 |
-| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r19 |
-| SRAM clocks about 50 ps ahead of their bank registers | 40.0 to 56.3 ps at FF, within the 30 to 70 ps band (`make check-final`) | r19 |
-| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r19 |
+| pins: pixels west, luma east, AXI4-Lite north | as targeted (`make check-floorplan`) | r20 |
+| signal routing M1 to M7, power M8 and M9 | signals on M2 to M7, clocks on M4 to M7, supply pins on M9; the route ended with no marker; DRC, LVS and routing checks pass | r20 |
+| SLVT at most 35% of cells | 455 cells (0.5%) | r20 |
+| static IR drop within 3% per rail | 2.47% on VDD, 2.36% on VSS (estimate, typical-only SRAM model) | r20 |
+| power | 92.3 mW on the workload at TT (estimate, typical-only SRAM model) | r20 |
+| bank address register to lane input in at most five cycles | all 1,536 lane input registers are the fourth stage after the SRAM read (`make check-final`) | r20 |
+| running-minimum update in one cycle | all 42 running-minimum registers of both arrays (best cost, pass and lane) are loaded through combinational cells alone from their own output and from every best-cost and compare-key bit of their array (28 and 29 bits), longest chain 13 cells (`make check-running-min` on the final database) | r20 |
+| slice registers within 1 um of their site after detailed placement | 5,352 registers, largest displacement 0.000 um | r20 |
+| SRAM clocks about 50 ps ahead of their bank registers | 36.3 to 52.4 ps at FF, within the 30 to 70 ps band (`make check-final`) | r20 |
+| hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC, scan chains, slice report | written by `make views`, read back by `make views-check` (pins, arcs, slew and load limits, FF faster than SS, a timed wrapper, a parent routed to the LEF pins); LEF, Liberty, SDC and slice report committed in `views/` and equal to the rebuilt ones (`signoff run --only rebuilt`) | r20 |
 | one input pixel per cycle per camera | `FIGURE pixels_per_cycle 1.0000` | bench run `workload` |
-| about 50,000 placed cells | 98,027 at DISPARITY_RANGE 96, of them 5,492 hold buffers (5,413 + 79 at the tree stage and global route). The specification gives the corrected size | r01, r19 |
+| about 50,000 placed cells | 98,086 at DISPARITY_RANGE 96, of them 5,566 hold buffers (5,479 and 87 on ports). The specification gives the corrected size | r01, r20 |
 
 ## Layout of the repository
 
@@ -146,14 +142,18 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
 
 ## Open items
 
-- The router leaves markers in a crowd of the mono reader's pair clock
-  gates on root nets that carry double spacing (5 on run r19). The flow
-  takes markers on nets with a non-default rule to sign-off, whose DRC
-  judges the GDS, and fails on any other. Routing those nets again with
-  the wire ECO made 45 markers of the 5. Taking the rule off the pair
-  clocks' root nets, or padding their gates, was not tried at the tree
-  stage.
-- Release 1.0 is not made. It needs a release run that rebuilds r19's
+- The router left markers in a crowd of the mono reader's pair clock
+  gates on root nets that carry double spacing (5 on run r19, none on run
+  r20). The flow takes markers on nets with a non-default rule to
+  sign-off, whose DRC judges the GDS, and fails on any other. Taking the
+  rule off the pair clocks' root nets, or padding their gates, was not
+  tried at the tree stage.
+- `core_clk` skew at SS is 47.2 ps on run r20, 7.2 ps over the aim and
+  inside the 50 ps limit (33.8 ps at global route after the routed
+  balance). Its latest registers hang on leaf nets of the mono reader's
+  gated pair clocks in the same crowd (run record r20). Why they moved
+  against the rest from global route to the route was not read.
+- Release 1.0 is not made. It needs a release run that rebuilds r20's
   committed views from a clean clone. The release notes
   (Ieper-DPE release notes) give the tools and the known limitations that
   the release will carry.
@@ -191,7 +191,7 @@ its source files changes (stamps in `build/flow/hash`), not on file dates.
   on its databases): at FF, input port paths 13.8 ps at global route and
   9.9 ps on the final database, register paths 8.0 and 4.1 ps (worst
   endpoint of each class).
-- The worst SRAM clock advance at FF is 40.0 ps (run r19), 10.0 ps inside
+- The worst SRAM clock advance at FF is 36.3 ps (run r20), 6.3 ps inside
   its 30 to 70 ps band.
 - The Liberty views carry the SRAM's typical-only timing at both corners.
   Their slew and load limits (320 ps on inputs, and on each output the
